@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below was fixed in the plan, and each has a test or run in the
+project. A second set of cases, found later by reading the plan and the
+requirements, follows in the same form. Bench runs are named by their
+``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - A map committed during slot ``n`` overwrites the single map copy while
+       slot ``n``'s last symbols are still buffered behind a low ``dr_ready``,
+       so they leave with the new PTRS count, subcarriers and ports.
+     - high
+     - Every buffer slot carries a descriptor with all map fields that the
+       output side uses, and the output side reads only descriptors.
+     - bench ``map_change``: every map field changed at a slot boundary while
+       ``dr_ready`` holds the previous slot's last symbols
+   * - DR-2
+     - An allocation of 12 symbols with DMRS at 2 and ``L`` = 2 makes symbol
+       11 wait for a PTRS symbol 12 that never comes, and the buffer locks.
+     - high
+     - The map gains the allocation's first symbol and length, and a waiting
+       symbol is released with the held estimate on a slot start or a later
+       burst.
+     - bench ``short_alloc``: 12- and 10-symbol allocations at ``L`` = 2 and
+       4, and a dropped PTRS burst
+   * - DR-3
+     - A core reset in mid-burst makes the rest of the burst look like a new
+       burst, and every later burst and slot stays misaligned.
+     - high
+     - After a core reset input is dropped until ``eq_slot_start``. A burst
+       closes at ``eq_last`` or 792 elements, with a sticky length error.
+     - bench ``core_reset`` (resets at several points of a burst and a slot)
+       and ``bursts`` (short and long bursts)
+   * - DR-4
+     - A 52% core cannot meet an aspect ratio of 1.0 with the first
+       floorplan's 255 x 225 um.
+     - high
+     - A square core of about 240 x 240 um with narrower strips.
+     - the project's floorplan check (height over width in 1.0 to 1.25 and
+       52% utilization), seen to fail on a bad outline
+   * - DR-5
+     - A one-cycle event at a ``clk`` edge between ``axi_clk`` edges is lost,
+       and an AXI strobe is seen twice by the core.
+     - medium
+     - Core events stay in ``clk`` flip-flops that the AXI slave reads. AXI
+       requests reach the core as toggles, each turned into one ``clk`` pulse.
+     - bench ``crossings``: every crossing at both phases of ``axi_clk``
+   * - DR-6
+     - The first scaling rule for the accumulator term had no solution.
+     - medium
+     - The term is the layer sum times 16.
+     - bench ``saturation``: four full-scale layers on one port at ``K`` = 2
+       saturate, unit-power runs never do; the model's own checks
+   * - DR-7
+     - Mirroring the bottom SRAM row put its clock and address pins at the
+       bottom of the field, far from the top row's.
+     - medium
+     - Bottom row A and C MY, B and D R0; top row A and C R180, B and D MX.
+     - the floorplan check reads each macro's orientation and clock pin side
+   * - DR-8
+     - Two plain register stages on QN-only scan flip-flops need 1,040
+       inverters on the through bus.
+     - medium
+     - The two stages hold the bus inverted between them, so the inversions
+       cancel.
+     - the project's through-bus check on the netlist, seen to fail on a
+       netlist with an inverter; the bench's two-cycle check in every run
+   * - DR-9
+     - The offset between ``clk`` and ``axi_clk`` at the pins was not
+       budgeted, so hold on crossings could fail at the top.
+     - medium
+     - The SDC gives ``axi_clk`` a source latency window of 30 ps either way,
+       and the integration notes require the top to deliver it.
+     - sign-off timing in ``func`` with the window in the SDC
+   * - DR-10
+     - An SRAM clock lead equal to the SRAM's hold time fails hold at FF.
+     - medium
+     - The SRAM clock branch leads its launching flip-flops by at least 45 ps
+       at FF.
+     - FF hold at the SRAM pins after clock tree synthesis, with the hold
+       buffer count, in the run record
+   * - DR-11
+     - A chain stitched freely by location can end on a flip-flop far from its
+       scan pin, outside the port-register skew window.
+     - medium
+     - Every chain starts and ends beside the scan pins in the west strip.
+     - the project's port-skew check, which includes the chain ends
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - The awaited PTRS symbol and the next slot's first burst are both lost.
+       Later bursts of the new slot have no slot start and lower numbers, so
+       nothing releases the waiting symbols and the buffer fills.
+     - high
+     - A burst without ``eq_slot_start`` whose number is not above the
+       previous one is a lost slot start. Waiting symbols are released and
+       input is dropped until ``eq_slot_start``.
+     - bench ``short_alloc`` (two lost bursts with a lost slot start)
+   * - 2
+     - A stripped PTRS component of -32768 - 32768 needs 18 bits. At 17 bits
+       the strongest sample changes sign.
+     - high
+     - Stripped components are 18 bits and the layer sum 20 bits.
+     - bench ``saturation`` (-32768 on I and Q for all four references); the
+       model's own check
+   * - 3
+     - A release rule that fires on a burst "at" the awaited PTRS symbol
+       releases the waiting symbols when that symbol arrives normally.
+     - high
+     - Release on a burst above the awaited symbol, a slot start, a lost slot
+       start, or the awaited burst closing before its last PTRS element.
+     - bench ``short_alloc`` (awaited burst arriving normally) and
+       ``workload``
+   * - 4
+     - Elements after the 792nd had no defined handling, and one reading
+       hangs the buffer.
+     - medium
+     - After the 792nd element the block discards through ``eq_last``, and an
+       element with another symbol number or a slot start ends the discard.
+     - bench ``bursts`` (793 elements, and 792 with a lost ``eq_last``)
+   * - 5
+     - Clock-pin slew was limited at the typical corner, while the limit must
+       hold at the slow corner, and nothing measured it.
+     - medium
+     - The 60 ps limit applies at SS, the tree is built to it there, and a
+       project script reads every clock-tree pin at each corner and mode.
+     - the project's clock-slew check in ``make signoff``
