@@ -1,0 +1,16 @@
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name axi_clk -period 1882 [get_ports axi_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_input_delay -clock clk 380 [get_ports {rst_n eq_valid}]
+set_output_delay -clock clk 380 [get_ports eq_ready]
+set_input_delay -clock axi_clk 940 [get_ports axi_rst_n]
+set_output_delay -clock axi_clk 940 [get_ports s_axi_rvalid]
+set_max_transition 50 -clock_path [all_clocks]
+
+# planted fault: the accumulator loop gets two cycles
+set_multicycle_path -setup 2 -from [get_cells u_estimator/acc_reg_*] -to [get_cells u_estimator/acc_reg_*]
+set_multicycle_path -hold 1 -from [get_cells u_estimator/acc_reg_*] -to [get_cells u_estimator/acc_reg_*]
