@@ -1,0 +1,112 @@
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_BUILD ?= build/checks
+CHECK_RESULTS ?= build/flow/results/asap7/shawville_cpe/base
+CHECK_SESSION ?= timeout 1800 laypnr -exit -no_init -threads 2
+CHECK_SIMULATOR ?= timeout 1800 poppy sim --threads 2 --build-threads 2
+CHECK_PYTHON ?= python3
+
+# inputs
+CHECK_FLOORPLAN_DEF ?= $(CHECK_RESULTS)/2_floorplan.def
+CHECK_PLACED_DEF ?= $(CHECK_RESULTS)/3_place.def
+CHECK_CONFIG ?= flow/config.mk
+CHECK_BUS_NETLIST ?= build/synth/main/shawville_cpe.v
+CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
+CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
+CHECK_SLVT_DESIGN ?= $(CHECK_FINAL_DEF)
+CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+CHECK_FUNC_SDC ?= constraints/func.sdc
+CHECK_SHIFT_SDC ?= constraints/shift.sdc
+CHECK_SRAM_MODEL ?= $(firstword $(wildcard tb/models/fakeram7_256x256.sv) $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v)
+CHECK_FOURSTATE_SOURCES ?= -f rtl/files.f $(sort $(wildcard tb/models/*.sv) $(CHECK_SRAM_MODEL))
+
+CHECK_MODELS = $(CHECK_BUILD)/models/asap7_cells.v
+
+# $(call check_session,LOG,VARIABLES,SCRIPT)
+check_session = mkdir -p $(dir $(1)); $(2) $(CHECK_SESSION) $(3) > $(1) 2>&1; echo "session exit $$?" >> $(1)
+check_verdict = $(CHECK_PYTHON) scripts/check_summary.py $(1) $(2)
+
+.PHONY: checks check-floorplan check-through-bus check-slvt-share check-port-skew \
+	check-acc-loop-slack check-clock-slew check-scan-flush check-fourstate check-fourstate-netlist check-faults
+
+checks: check-floorplan check-through-bus check-slvt-share check-port-skew check-acc-loop-slack \
+	check-clock-slew check-scan-flush check-fourstate
+
+check-floorplan:
+	@$(call check_session,$(CHECK_BUILD)/floorplan/check.log, \
+	  CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_CONFIG=$(CHECK_CONFIG), \
+	  scripts/check_floorplan.tcl)
+	@$(call check_verdict,floorplan,$(CHECK_BUILD)/floorplan/check.log)
+
+check-through-bus:
+	@$(call check_session,$(CHECK_BUILD)/through_bus/check.log,CHECK_NETLIST=$(CHECK_BUS_NETLIST), \
+	  scripts/check_through_bus.tcl)
+	@$(call check_verdict,through_bus,$(CHECK_BUILD)/through_bus/check.log)
+
+check-slvt-share:
+	@$(call check_session,$(CHECK_BUILD)/slvt_share/check.log,CHECK_DESIGN=$(CHECK_SLVT_DESIGN), \
+	  scripts/check_slvt_share.tcl)
+	@$(call check_verdict,slvt_share,$(CHECK_BUILD)/slvt_share/check.log)
+
+# timing checks take one corner a session, as sign-off does
+check-port-skew:
+	@for corner in SS FF; do \
+	  $(call check_session,$(CHECK_BUILD)/port_skew/$$corner.log, \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC), \
+	    scripts/check_port_skew.tcl); \
+	done
+	@$(call check_verdict,port_skew,$(CHECK_BUILD)/port_skew/SS.log $(CHECK_BUILD)/port_skew/FF.log)
+
+check-acc-loop-slack:
+	@for corner in SS FF; do \
+	  $(call check_session,$(CHECK_BUILD)/acc_loop_slack/$$corner.log, \
+	    CHECK_CORNER=$$corner CHECK_DESIGN=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$(CHECK_FUNC_SDC), \
+	    scripts/check_acc_loop_slack.tcl); \
+	done
+	@$(call check_verdict,acc_loop_slack,$(CHECK_BUILD)/acc_loop_slack/SS.log $(CHECK_BUILD)/acc_loop_slack/FF.log)
+
+check-clock-slew:
+	@for corner in SS FF; do \
+	  for mode in func shift; do \
+	    sdc=$(CHECK_FUNC_SDC); [ $$mode = func ] || sdc=$(CHECK_SHIFT_SDC); \
+	    $(call check_session,$(CHECK_BUILD)/clock_slew/$$corner-$$mode.log, \
+	      CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DESIGN=$(CHECK_FINAL_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_SDC=$$sdc, \
+	      scripts/check_clock_slew.tcl); \
+	  done; \
+	done
+	@$(call check_verdict,clock_slew,$(foreach corner,SS FF,$(foreach mode,func shift,$(CHECK_BUILD)/clock_slew/$(corner)-$(mode).log)))
+
+# the kit's cell models are typical RVT only, so the other thresholds are renamed copies
+$(CHECK_MODELS): $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
+	@mkdir -p $(dir $@)
+	@{ sed -n '/^primitive/,/^endprimitive/p' $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  for vt in R L SL; do \
+	    for file in $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v; do \
+	      sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file; \
+	    done; \
+	  done; } > $@.part && mv $@.part $@
+
+check-scan-flush: $(CHECK_MODELS)
+	@rm -f $(CHECK_BUILD)/scan_flush/scan_chains.svh
+	@$(call check_session,$(CHECK_BUILD)/scan_flush/chains.log, \
+	  CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_CHAINS=$(CHECK_BUILD)/scan_flush/scan_chains.svh, \
+	  scripts/scan_chains.tcl)
+	@$(CHECK_SIMULATOR) -nospecify +incdir+$(CHECK_BUILD)/scan_flush --top scan_flush_tb tb/scan_flush_tb.sv \
+	  $(CHECK_FINAL_NETLIST) -v $(CHECK_MODELS) -v $(CHECK_SRAM_MODEL) > $(CHECK_BUILD)/scan_flush/simulation.log 2>&1; \
+	  echo "session exit $$?" >> $(CHECK_BUILD)/scan_flush/simulation.log
+	@$(call check_verdict,scan_flush,$(CHECK_BUILD)/scan_flush/chains.log $(CHECK_BUILD)/scan_flush/simulation.log)
+
+check-fourstate:
+	@mkdir -p $(CHECK_BUILD)/fourstate
+	@$(CHECK_SIMULATOR) --top fourstate_tb tb/fourstate_tb.sv $(CHECK_FOURSTATE_SOURCES) \
+	  > $(CHECK_BUILD)/fourstate/simulation.log 2>&1; echo "session exit $$?" >> $(CHECK_BUILD)/fourstate/simulation.log
+	@$(call check_verdict,fourstate,$(CHECK_BUILD)/fourstate/simulation.log)
+
+check-fourstate-netlist: $(CHECK_MODELS)
+	@mkdir -p $(CHECK_BUILD)/fourstate_netlist
+	@$(CHECK_SIMULATOR) -nospecify --top fourstate_tb tb/fourstate_tb.sv $(CHECK_BUS_NETLIST) -v $(CHECK_MODELS) \
+	  -v $(CHECK_SRAM_MODEL) > $(CHECK_BUILD)/fourstate_netlist/simulation.log 2>&1; \
+	  echo "session exit $$?" >> $(CHECK_BUILD)/fourstate_netlist/simulation.log
+	@$(call check_verdict,fourstate,$(CHECK_BUILD)/fourstate_netlist/simulation.log)
+
+check-faults:
+	@bash tests/run_check_faults.sh
