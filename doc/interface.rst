@@ -203,7 +203,9 @@ flight.
   selects the bytes written, also for the control and status registers.
 * An address that is in no row of the register table answers SLVERR (2'b10)
   with read data 0, and a write there changes nothing. Every other access
-  answers OKAY.
+  answers OKAY, also a write to a read-only register, which changes nothing.
+* COMMIT, CLEAR_COUNTERS and the write-one-to-clear of STATUS act only when
+  byte lane 0 is strobed.
 * While ``axi_rst_n`` (registered) is asserted every ready and valid of the
   slave is low, and held addresses and pending responses are dropped.
 
@@ -237,11 +239,11 @@ COMMIT. The committed set can be read at the staged address plus 0x100.
    * - 0x00C
      - SYMBOLS
      - RO
-     - 15:0 bursts stored in the buffer, wrapping
+     - 15:0 bursts stored in the buffer, counted when they open, wrapping
    * - 0x010
      - ESTIMATES
      - RO
-     - 15:0 PTRS estimates formed, wrapping
+     - 15:0 PTRS estimates formed (a zero sum counts), wrapping
    * - 0x014
      - LAST_PHASE
      - RO
@@ -271,10 +273,10 @@ COMMIT. The committed set can be read at the staged address plus 0x100.
      - REF1_0 to REF1_2
      - RW staged
      - port 1 reference entries, as for port 0
-   * - 0x120 to 0x158
+   * - 0x120 to 0x12C, 0x140 to 0x148, 0x150 to 0x158
      - committed set
      - RO
-     - the committed values of 0x020 to 0x058
+     - the committed values of the staged register 0x100 below
 
 Bits that the table does not name read as 0 and ignore writes.
 
@@ -308,5 +310,9 @@ Where requests meet
        read no faster than it is written
    * - a new burst while all five buffer slots are taken
      - ``eq_ready`` falls and the burst waits
-   * - COMMIT or CLEAR_COUNTERS and ``rst_n`` asserted
-     - the request is lost if the core is in reset when it arrives
+   * - STATUS write-one-to-clear or CLEAR_COUNTERS while ``rst_n`` is
+       asserted
+     - no effect beyond the core reset, which clears the core status anyway
+   * - COMMIT while ``rst_n`` is asserted
+     - performed, since the committed set is on the AXI side. The core uses it
+       from its next slot start.

@@ -206,7 +206,9 @@ A burst that opens without ``eq_slot_start`` and whose ``eq_symbol`` is not
 above the previous burst's in the same slot shows that a slot start was lost.
 The block then releases every waiting symbol (below), sets the sticky LOST_SLOT
 error, and discards that element and all others up to the next
-``eq_slot_start``.
+``eq_slot_start``. The element that shows the loss still cuts the open burst,
+which sets LENGTH if that burst is short. Elements discarded after a lost slot
+start or a core reset set no LENGTH error.
 
 Estimation
 ----------
@@ -259,7 +261,11 @@ The table ``A[i] = round(atan(2^-i) x 65,536 / 2 pi)`` is 8192, 4836, 2555, 1297
 
 A sum of zero on both components is a zero sum. It gives no new information, so
 the port's estimate equals its held estimate, and the sticky zero-sum flag of
-the port is set.
+the port is set. It still counts as an estimate in ESTIMATES and LAST_PHASE.
+
+The table's entries add up to an even number, so every phase from the
+vectoring CORDIC is even. The effective resolution is therefore 2 in 65,536 of
+a turn, and a step ``d`` is always even.
 
 Unwrap, interpolation and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,7 +351,9 @@ comes first:
 
 A burst numbered ``p`` itself releases nothing, since it is the awaited PTRS
 symbol, and a release never waits for another arrival. A burst below ``p``
-waits with the others.
+waits with the others. RELEASE is set by the first three only when some symbol
+is waiting, and always by a PTRS burst that closes early. A release at a slot
+start uses the held estimate of the slot that ends.
 
 Derotation and output
 ---------------------
