@@ -183,7 +183,9 @@ Streams
 Both streams transfer in a cycle where valid and ready are high. ``dr_valid``
 and the output tags stay stable while ``dr_ready`` is low. ``eq_ready`` does not
 depend on ``eq_valid`` in the same cycle. It is low while the registered core
-reset is asserted and while a new burst waits for a free buffer slot.
+reset is asserted, in the first cycle after it, and while a new burst waits
+for a free buffer slot or for the buffer's write queue (two words, which can
+only be full after a burst of odd length).
 
 AXI4-Lite slave
 ---------------
