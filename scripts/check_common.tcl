@@ -130,7 +130,7 @@ proc master_latch {master} {
 }
 
 proc master_buffer {master} {
-  return [regexp {^BUF} [$master getName]]
+  return [regexp {^(BUF|HB)} [$master getName]]
 }
 
 proc master_inverter {master} {

@@ -1,0 +1,29 @@
+# Shawville-CPE: RTL, bench, layout and sign-off
+
+SIGNOFF_CONFIG ?= signoff/shawville_cpe.toml
+
+.PHONY: all test ci model-check cases bench-signoff mutants signoff
+
+all: ci
+
+include flow/flow.mk
+include tools/bench.mk
+include tools/checks.mk
+
+# reference model and its cases
+model-check:
+	python3 model/test_model.py
+
+cases:
+	python3 tests/cases/generate.py
+
+# the test command of the README: lock, design description and bench, then coverage and mutants
+test: model-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test
+
+# what CI runs on every landing
+ci: test check-faults ci-place check-floorplan
+
+# the whole sign-off from a clean checkout, outside CI
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,258 @@
+Shawville-CPE floorplan and clocking
+====================================
+
+The block is a square core of 243.216 by 243.270 um with the eight SRAMs in a
+field of two rows and four columns in its middle. Logic lies in four strips
+around the field and in the channels between the SRAMs. The through bus runs
+straight from the south edge to the north edge over the field, the equalizer
+stream and the configuration enter on the west edge, and the derotated stream
+leaves on the east edge.
+
+Outline
+-------
+
+The outline is sized for a starting utilization of 52%, counted as the area
+of the standard cells of the scan-swapped netlist plus the eight SRAMs, over
+the core. The cell area is read from the floorplan database after the scan
+swap, before taps, placement and repair add cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after the scan swap (47,628 cells)
+     - 8,424.7 um2
+   * - SRAMs, 8 x 33.25 x 84 um
+     - 22,344.0 um2
+   * - core for 52%
+     - 59,170.6 um2
+   * - core, 4,504 sites of 0.054 um by 901 rows of 0.27 um
+     - 243.216 x 243.270 um, 59,167.2 um2
+   * - starting utilization
+     - 52.00%
+   * - height over width
+     - 1.0002
+   * - die, with 1.08 um (four rows) around the core
+     - 245.376 x 245.430 um
+
+The floorplan step removes the buffers of synthesis, which placement builds
+anew, and changes no other cell. The cell area moves with the RTL, so the
+outline is derived again from the last synthesis before the RTL is frozen and
+is fixed from then on.
+
+SRAM field
+----------
+
+Each SRAM (``fakeram7_256x256``) has all its pins on one long edge, on M4.
+At R0 they are on the west edge, with ``clk``, ``ce_in``, ``we_in`` and
+``addr_in`` in the top 5 um, ``wd_in`` in the upper half and ``rd_out`` in the
+lower half. The orientations below turn every pin edge to a vertical channel,
+and the clock, enable and address pins of both rows to the horizontal
+mid-channel, so that ``rd_out`` faces the outer strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - A
+     - B
+     - C
+     - D
+   * - top
+     - R180
+     - MX
+     - R180
+     - MX
+   * - bottom
+     - MY
+     - R0
+     - MY
+     - R0
+
+A and B face a channel of 20 um, and so do C and D. B and C stand back to
+back. The rows are 10 um apart. The field is therefore 4 x 33.25 + 2 x 20 =
+173.0 um wide and 2 x 84 + 10 = 178.0 um high. The SRAMs of ``u_bank0`` to
+``u_bank3`` of the symbol buffer stand in the bottom row and those of
+``u_bank4`` to ``u_bank7`` in the top row, each row from A to D.
+
+The field stands 30 um from the east edge of the core and is centred
+vertically. This leaves the strips below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - width
+     - contents
+   * - west
+     - 40.2 um
+     - input registers by the ``eq_`` pins, extractor, estimator with both
+       accumulators, phase unit, AXI registers, scan chain ends
+   * - east
+     - 30.0 um
+     - derotator lanes, output queue, ``dr_`` port registers
+   * - south
+     - 32.7 um
+     - first stage of the through bus under its pins
+   * - north
+     - 32.6 um
+     - second stage of the through bus under its pins
+   * - A-B and C-D channels
+     - 20.0 um
+     - write-data and read registers of their four SRAMs, first stage of the
+       read multiplexer
+   * - mid-channel
+     - 10.0 um
+     - clock, enable and address pins of all eight SRAMs, repeaters
+
+The west strip takes what the field and the east strip leave, because it holds
+the most logic. No row lies within 2 um of an SRAM, so the vertical channels
+hold 16 um of rows and the mid-channel 6 um. With the pins and SRAMs fixed, the
+placer puts each unit next to the pins and SRAM edges that it uses, with one
+exception. A through-bus bit costs the same wire wherever its two stages lie
+on the straight line between its pins, and the placer put both stages in the
+middle of the core. The first stage is therefore held in a band 4 um high
+along the south edge of the core and the second stage in one along the north
+edge, each as wide as the field. Other cells may share the bands.
+
+The SRAMs are placed on the manufacturing grid with their pins on M4 tracks.
+
+Pins
+----
+
+Pins on the west and east edges are on M4, pins on the south and north edges
+on M5, each on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, from south to north or from west to east
+     - spread
+   * - west
+     - ``eq_data``, ``eq_symbol``, ``eq_slot_start``, ``eq_last``,
+       ``eq_valid``, ``eq_ready``, then ``rst_n``, ``clk``, ``scan_en``,
+       ``axi_clk``, ``axi_rst_n`` at the middle, then the AXI write address,
+       write data, write response, read address and read data channels
+     - evenly from 4 um above the die's south edge to 4 um below its north
+       edge
+   * - west
+     - ``scan_in[k]`` and ``scan_out[k]`` side by side among the others
+     - pair k at (k + 0.5) / 16 of the edge
+   * - east
+     - ``dr_data``, ``dr_symbol``, ``dr_slot_start``, ``dr_last``, ``dr_ptrs``,
+       ``dr_subcarrier``, ``dr_valid``, ``dr_ready``
+     - evenly over the height of the field
+   * - south
+     - ``thru_in_data[0]`` to ``[511]``, ``thru_in_ctrl[0]`` to ``[7]``
+     - 0.336 um (7 M5 tracks), centred on the field
+   * - north
+     - ``thru_out_data``, ``thru_out_ctrl``
+     - each bit at the x of the same bit on the south edge
+
+The 520 through-bus pins span 174.7 um, about the width of the field, so each
+bit runs straight north over the SRAMs.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical straps over rows and SRAMs
+     - 0.12 um, 0.072 um apart
+     - 5.4 um
+   * - M8
+     - horizontal straps
+     - 1.6 um, 2.0 um apart
+     - 20 um
+   * - M9
+     - vertical straps, the block's power pins
+     - 1.6 um, 2.0 um apart
+     - 20 um
+
+Over each SRAM the M5 straps come from a grid of its own, offset 1 um from the
+SRAM's edge, which joins the SRAM's M4 supply stripes to M5 and M5 to M8. The
+stacked vias from M5 to M8 have a cut pitch of 0.08 um and those from M8 to M9
+of 0.114 um, since the platform's default arrays break the kit's spacing
+rules on V6 and V8. Signals route on M2 to M7. M8 and M9 carry power only.
+
+Scan
+----
+
+After the floorplan every flip-flop (``DFFHQNx1`` to ``x3``) is replaced by
+the scan flip-flop of the same size and threshold (``SDFHx1`` to ``x3``) under
+the same name, with ``SE`` on ``scan_en``. Synthesis maps every register to a
+``DFFHQN`` for this purpose. After global placement the flip-flops are
+stitched into 16 chains by place.
+
+* Chain 15 holds every flip-flop on ``axi_clk`` and chains 0 to 14 the
+  flip-flops on ``clk``, so no chain mixes clocks.
+* Each chain starts on the flip-flop of the west strip nearest its
+  ``scan_in`` pin and ends on the one nearest its ``scan_out`` pin.
+* Between its ends, chain k (k below 15) takes the k-th of 15 equal bands of
+  the remaining ``clk`` flip-flops, sorted from south to north. It runs east
+  along the lower half of its band and back west along the upper half. The
+  ``clk`` chains differ by one flip-flop at most.
+* The scan flip-flops have only an inverted output, so each chain inverts at
+  every stage. The port buffer of ``scan_out`` takes the last flip-flop's
+  output in place of the RTL's constant.
+
+The flow writes each chain's flip-flops in order to ``scan_chains.txt`` in its
+results folder.
+
+Clocks and constraints
+----------------------
+
+``clk`` has a period of 941 ps and ``axi_clk`` of 1,882 ps. They are timed
+together, with no clock groups and no false path between them. ``axi_clk``
+carries a source latency of -30 ps early and +30 ps late at every corner,
+which models the offset between the two clocks at the pins (Shawville-CPE
+integration notes, Clocks). Setup uncertainty is 30 ps and hold uncertainty 10 ps.
+Cells and nets are derated by 5% early and late, and the SRAMs' own delays by
+10%, because their Liberty is a typical view only.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Port
+budgets are counted from the mean clock arrival at the registers, as given in
+Shawville-CPE interface, Ports. The scan ports have 380 ps in the functional mode.
+``scan_in[15]`` and ``scan_out[15]`` are timed on ``axi_clk``, the other scan
+ports on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - use
+     - ``scan_en``
+     - periods
+     - port budgets
+   * - ``constraints/func.sdc``
+     - functional mode
+     - 0 by case analysis
+     - 941 and 1,882 ps
+     - as in Shawville-CPE interface, Ports
+   * - ``constraints/shift.sdc``
+     - scan shift
+     - 1 by case analysis
+     - 10 ns for both clocks
+     - 4 ns in and out
+   * - ``constraints/flow.sdc``
+     - synthesis and layout
+     - free
+     - 941 and 1,882 ps
+     - as in the functional mode
+
+The layout closes both modes at once with ``constraints/flow.sdc``: with
+``scan_en`` free, the shift paths are timed at the functional periods and get
+hold repair too. No constraint file holds a false path or a multicycle path.
+The accumulator loop and the through bus carry no exception.

@@ -1,0 +1,12 @@
+read_db $::env(VIEW_ODB)
+set stem [file rootname $::env(VIEW_ODB)]
+write_def $stem.def
+
+# the netlist, and a copy without the scan outputs for the functional equivalence check
+if {[info exists ::env(VIEW_NETLIST)]} {
+    write_verilog -remove_cells {TAPCELL*} $stem.v
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+    }
+    write_verilog -remove_cells {TAPCELL*} ${stem}_functional.v
+}
