@@ -1,0 +1,24 @@
+# synthesis, layout, simulation and equivalence tools of this project
+
+SYNTHESIS = gatesyn tools/synth.tcl
+export OPENROAD_EXE := $(shell command -v laypnr)
+LAYOUT_SHELL = laypnr -exit -no_init -threads 8
+
+# equivalence of the placed netlist, in functional mode, against the RTL
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBRARIES = $(foreach vt,LVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(LIB_DIR)/fakeram7_256x256.lib
+
+# the checker refuses a path through a link and inputs beside its job, so it runs in the real build folder
+EQUIVALENCE_DIR = $(shell mkdir -p build/flow && realpath build/flow)/equivalence
+
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place_functional.v
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top shawville_cpe $(addprefix --lib ,$(CELL_LIBRARIES)) --remove-port scan_out -G LANES=$(LANES) \
+		-f $(SYNTH_DIR)/files.f -o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/in/findings.txt
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/st
+	cp $(RESULTS)/3_place_functional.v $(EQUIVALENCE_DIR)/in/net.v
+	sed "s|@LIBRARIES@|$(foreach lib,$(CELL_LIBRARIES),'$(lib)',)|; s|,]|]|" tools/eqcheck/shawville_cpe.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml
