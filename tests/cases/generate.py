@@ -232,11 +232,29 @@ def split_map(case, **fields):
 
 # cases
 
+def drained_slot(case, symbols):
+    # the output must be empty when an estimate is awaited, or the latency sample is skipped
+    for position, symbol in enumerate(symbols):
+        slot_start = position == 0
+        eq_map = case.block.registers.committed_map() if slot_start else case.block.core.slot_map
+        if case.block.idle and eq_map.classify(symbol)[0] in (model.PTRS, model.INTERP):
+            case.drain()
+        case.burst(symbol, slot_start=slot_start)
+
+
 def workload(case):
     case.ready(READY_HIGH)
     case.program(split_map(case, rb_offset=1, re_offset=6))
     for _ in range(2):
         case.slot(range(14))
+    case.read_status()
+
+    # latency samples
+    drained_slot(case, range(14))
+    case.program(split_map(case, dmrs_mask=dmrs(2), time_density=2, freq_density=1, rb_offset=3, re_offset=4))
+    drained_slot(case, range(14))
+    case.program(split_map(case, time_density=0, rb_offset=1, re_offset=11, layer_port=0b0110))
+    drained_slot(case, range(7))
     case.read_status()
 
 
@@ -262,6 +280,15 @@ def maps(case):
         slot_map = SlotMap(reference0=case.references(), reference1=case.references(), **fields)
         case.program(slot_map)
         case.slot(symbols)
+
+    # a DMRS bit at the first symbol of the allocation, and just below it
+    for first in range(14):
+        below = first % 2 == 1
+        edge = split_map(case, alloc_first=first, alloc_length=14 - first,
+                         dmrs_mask=dmrs(first - 1 if below else first), time_density=1 if below else first % 4 // 2,
+                         freq_density=int(first % 3 == 0), rb_offset=first % 2, re_offset=first % 12)
+        case.program(edge)
+        case.slot(range(first - below, min(first + 4, 14)), length=40)
     case.read_map()
     case.read_status()
 
@@ -331,6 +358,29 @@ def short_alloc(case):
     case.burst(2)
     case.slot((0, 1))
     case.read_status()
+    case.clear_status()
+
+    # symbols held because a DMRS symbol comes before their PTRS symbol await nothing, so
+    # a DMRS burst that never arrives releases nothing
+    for blocker in range(2, 14):
+        first = max(0, blocker - 4)
+        for density in (2, 1):
+            case.program(split_map(case, alloc_first=first, alloc_length=14 - first, dmrs_mask=dmrs(blocker),
+                                   time_density=density, freq_density=blocker % 2, rb_offset=blocker % 4 // 2))
+            case.slot(range(first, blocker), length=40)
+    case.burst(0, slot_start=True, length=40)
+    case.read(model.STATUS)
+
+    # while a PTRS estimate is formed, slot starts on an INTERP symbol, each followed by a lost
+    # slot start, queue two events per buffer slot and fill the phase unit's event queue
+    case.program(split_map(case, dmrs_mask=0, time_density=1, freq_density=1, rb_offset=2))
+    for _ in range(3):
+        case.burst(0, slot_start=True, length=16)
+        for _ in range(4):
+            case.burst(1, slot_start=True, length=1)
+            case.burst(0, length=1)
+    case.burst(0, slot_start=True, length=40)
+    case.read_status()
 
 
 def bursts(case):
@@ -362,6 +412,19 @@ def bursts(case):
     case.burst(1, length=794, last_at=793)
     case.burst(1, length=3)
     case.burst(0, slot_start=True)
+    case.read_status()
+
+    # a PTRS burst that ends before its last PTRS element and two complete ones after it, eight
+    # times for each way of ending, so that the short one meets every entry of the phase unit's
+    # event queue with a complete one behind it
+    case.program(split_map(case, dmrs_mask=0, time_density=0, freq_density=1, rb_offset=2))
+    sequence = []
+    for kind in ("closed", "cut", "single"):
+        sequence += [kind, "complete", "complete"] * 8
+    for position, kind in enumerate(sequence):
+        symbol = position % 12
+        length = {"closed": 2 + position % 14, "cut": 2 + position % 14, "single": 1, "complete": 16}[kind]
+        case.burst(symbol, slot_start=symbol == 0, length=length, last=kind != "cut")
     case.read_status()
 
 
@@ -540,6 +603,52 @@ def saturation(case):
                        quarter, model.HOLD, index, [0.2, 1.5]))
     case.read_status()
 
+    # sums of a few hundred decide the vectoring on its low bits, and bursts of exactly N PTRS
+    # elements bring the estimates as close together as the input allows
+    scales = (1, 2, 3, 5, 8, 13, 21, 40, 90, 300)
+
+    def small(slot_map, symbol, scale, length):
+        count = slot_map.ptrs_count
+        phases = case.phases()
+
+        def content(index):
+            if index < count:
+                return model.pack([(case.random.randint(-scale, scale), case.random.randint(-scale, scale))
+                                   for _ in range(model.LAYERS)])
+            return case.natural(slot_map, model.HOLD, index, phases)
+
+        case.burst(symbol, slot_start=symbol == slot_map.alloc_first, length=length, content=content)
+
+    every = SlotMap(alloc_first=0, alloc_length=14, dmrs_mask=0, time_density=0, freq_density=1, rb_offset=2,
+                    re_offset=5, layer_enable=0b0101, layer_port=0b0100,
+                    reference0=case.references(), reference1=case.references())
+    case.program(every)
+    for position in range(28):
+        small(every, position % 14, scales[position % len(scales)], 48)
+    case.read_status()
+
+    fourth = SlotMap(alloc_first=0, alloc_length=14, dmrs_mask=0, time_density=2, freq_density=1, rb_offset=3,
+                     re_offset=8, layer_enable=0b1011, layer_port=0b1010,
+                     reference0=case.references(), reference1=case.references())
+    case.program(fourth)
+    for position in range(28):
+        symbol = position % 14
+        small(fourth, symbol, scales[position % len(scales)], 16 if symbol % 4 == 0 else 1)
+    case.read_status()
+    case.clear_status()
+
+    # each reference value turns the same full-scale sample into +-65536 on I or on Q, so that
+    # every accumulator clamps at both ends
+    corner_sample = model.pack([(-32768, -32768)] * 4)
+    for layer_port in (0b0000, 0b1111):
+        for code in range(4):
+            table = sum(code << (2 * entry) for entry in range(33))
+            case.program(SlotMap(alloc_first=0, alloc_length=1, dmrs_mask=0, time_density=0,
+                                 layer_port=layer_port, reference0=table, reference1=table))
+            case.burst(0, slot_start=True, length=40, content=lambda index: corner_sample)
+            case.read(model.STATUS)
+            case.clear_status()
+
 
 def buffer_full(case):
     case.ready(READY_RANDOM)
@@ -589,6 +698,14 @@ def registers(case):
         case.write(address, patterns[1], strobe=0b0101)
         case.read(address)
         case.read(address + model.COMMITTED_OFFSET)
+
+    # every named bit keeps a one and a zero under an unstrobed lane
+    for address in model.STAGED:
+        for lane in range(4):
+            for value in (ALL_BITS, 0):
+                case.write(address, value)
+                case.write(address, value ^ ALL_BITS, strobe=0xF ^ (1 << lane))
+                case.read(address)
 
     for address in (model.ID, model.SYMBOLS, model.ESTIMATES, model.LAST_PHASE):
         case.write(address, ALL_BITS)
