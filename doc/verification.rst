@@ -1,0 +1,99 @@
+Verification
+============
+
+The top-level testbench (``tb/shawville_cpe_tb.sv``) was written from the
+specification and the interface document. It replays cases that the reference
+model (``model/cpe_model.py``) generates (``tests/cases/generate.py``, format
+and case table in ``tests/cases/format.rst``), and compares every output
+element and every register read with the model bit for bit. Every run also
+checks each through-bus word for a delay of exactly two cycles, the stream
+handshakes, and the readies during resets. The sign-off command runs the
+twelve runs in Verilator on the RTL and on the netlists, and draws its
+mutants from the RTL.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - two slots at full input rate with ``dr_ready`` high (throughput and
+       power activity), then three drained slots at ``L`` = 2, 4 and 1 for
+       the latency figure
+   * - ``maps``
+     - every time and frequency density, RB and RE offset, one and two DMRS
+       symbols, a double-symbol DMRS, allocations starting at every symbol
+   * - ``map_change``
+     - every map field changed at a slot boundary while ``dr_ready`` holds
+       the previous slot (DR-1)
+   * - ``short_alloc``
+     - 12- and 10-symbol allocations, dropped PTRS bursts, two lost bursts
+       with a lost slot start, the awaited PTRS burst arriving normally (DR-2)
+   * - ``bursts``
+     - short, long and cut bursts, 793 elements, 792 without ``eq_last``,
+       early PTRS bursts (DR-3)
+   * - ``core_reset``
+     - core resets at several points of a burst and a slot, at the minimum
+       length, and an element in the first cycle after the reset (DR-3)
+   * - ``axi_reset``
+     - AXI reset alone in mid-traffic, both resets together
+   * - ``saturation``
+     - four full-scale layers on one port, unit-power runs, zero sums, the
+       18-bit stripping corner, phase steps near half a turn, small sums
+       (DR-6)
+   * - ``buffer_full``
+     - all five buffer slots taken and ``eq_ready`` low
+   * - ``registers``
+     - every register, byte strobes, SLVERR, the committed set
+   * - ``random``
+     - a seeded mix of maps, bursts, gaps and errors
+   * - ``crossings``
+     - each request between ``clk`` and ``axi_clk`` at both phases, COMMIT
+       against a slot start, write-one-to-clear against an event (DR-5)
+
+Figures of the workload run: ``symbol_cycles`` 792, ``ptrs_latency_cycles`` 32
+over 17 samples with the output idle, ``through_cycles`` 2.
+
+Coverage and mutants
+--------------------
+
+Coverage of the RTL over all runs is 99.3% of lines and 99.1% of branches. The
+sign-off command's default draw of mutants catches 29 of 30 over all modules
+and 18 of 20 in control logic. Draws with other seeds were run too. The
+survivors below were studied, and no input at the ports can reach them.
+
+* The phase unit's result queue is never written. With five buffer slots and
+  at least 16 PTRS elements an estimate, a PTRS event always waits at the head
+  of the event queue for its own result, by at least eight cycles, so no result
+  has to wait. Mutants of its pointers survive. The queue was kept because the
+  phase unit's own reasoning allows two waiting results.
+* Extra loads of the phase unit's resolve registers always happen before they
+  are loaded again, so their outputs never change.
+* A vectoring mutant that needs ``y`` above ``2^26`` after eight iterations
+  is out of reach, since the 28-bit sums keep ``y`` below about ``2^22``.
+* The low byte of a derotator multiplier's low partial product never reaches
+  the result, because rounding is at bit 14 and no carry leaves that byte.
+* An early ``wr_cut`` while an opening element is held changes only timing.
+* The derotator's output registers changing while ``dr_valid`` is low is not
+  observable under the interface, which leaves ``dr_data`` and the tags free
+  in invalid cycles.
+
+Limits of the bench
+-------------------
+
+* The bench cannot set the design's start state. Runs from random start
+  states are made by the sign-off command's gate-level runs and by the
+  simulator's two-state random start (``tools/bench.mk``).
+* That an event wins over a write-one-to-clear in the same cycle cannot be
+  seen at the ports. The crossings run checks that each sweep steps exactly
+  once within ten cycles, which a design in which the clear wins also passes.
+* The crossings run uses bursts outside the allocation, so ESTIMATES and
+  LAST_PHASE are checked only at points that do not race, by the case files.
+* The latency bound is measured with the output drained. At full input rate
+  the output runs about one symbol behind after the first wait, so the bench
+  takes samples only in the drained slots.
+* A read follows a write by at least 16 cycles, since the interface gives no
+  latency for a clear to reach the core, and 96 quiet cycles count as idle.
