@@ -4,6 +4,9 @@ create_clock -name axi_clk -period 1882 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# clock-pin slew of the plan, held on every pin of both trees
+set_max_transition -clock_path 60 [get_clocks {clk axi_clk}]
+
 # axi_clk is divided outside the block and may reach its pin up to 30 ps before or after clk at every corner.
 set_clock_latency -source -early -30 [get_clocks axi_clk]
 set_clock_latency -source -late 30 [get_clocks axi_clk]

@@ -185,7 +185,11 @@ Over each SRAM the M5 straps come from a grid of its own, offset 1 um from the
 SRAM's edge, which joins the SRAM's M4 supply stripes to M5 and M5 to M8. The
 stacked vias from M5 to M8 have a cut pitch of 0.08 um and those from M8 to M9
 of 0.114 um, since the platform's default arrays break the kit's spacing
-rules on V6 and V8. Signals route on M2 to M7. M8 and M9 carry power only.
+rules on V6 and V8. The stacks from M5 to M8 have four rows of cuts. A stack
+as wide as the M8 strap leaves M6 and M7 pads of 1.6 um, over the deck's
+largest width of 640 nm, and over the SRAMs it takes most of the M6 tracks
+under each M8 strap, which the read data needs. Signals route on M2 to M7. M8
+and M9 carry power only.
 
 Scan
 ----
@@ -220,7 +224,9 @@ carries a source latency of -30 ps early and +30 ps late at every corner,
 which models the offset between the two clocks at the pins (Shawville-CPE
 integration notes, Clocks). Setup uncertainty is 30 ps and hold uncertainty 10 ps.
 Cells and nets are derated by 5% early and late, and the SRAMs' own delays by
-10%, because their Liberty is a typical view only.
+10%, because their Liberty is a typical view only. Every pin of both clock
+trees is limited to a slew of 60 ps (``set_max_transition -clock_path``) in
+the functional and the shift constraints.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF. Port
 budgets are counted from the mean clock arrival at the registers, as given in
@@ -256,3 +262,109 @@ The layout closes both modes at once with ``constraints/flow.sdc``: with
 ``scan_en`` free, the shift paths are timed at the functional periods and get
 hold repair too. No constraint file holds a false path or a multicycle path.
 The accumulator loop and the through bus carry no exception.
+
+The flow reads ``constraints/flow.sdc`` again once the trees are built, so
+that the port budgets refer to the mean clock arrival of the built trees.
+
+Clock trees
+-----------
+
+Both trees are built by the layout tool from LVT buffers, with their skew
+bounded to 10 ps, and are estimated on M5 wires. Clock nets route on M4 to
+M7. Four steps around the tree builder set the structure that the plan asks
+for.
+
+* Every clock gate smaller than ``ICGx4`` is sized up to it before the tree is
+  built, because each gate drives the root of a subtree.
+* The SRAM clock pins are taken off ``clk`` while the tree is built, so that
+  the builder does not give the SRAMs a tree of their own.
+* After the tree, the ``axi_clk`` root gets buffers until its latency at SS is
+  within 15 ps of that of ``clk``. The two clocks are timed together, and the
+  ``axi_clk`` tree is otherwise half as deep.
+* Each SRAM clock pin gets a buffer beside it, and the four buffers of a
+  vertical channel are fed by one buffer in the middle of the mid-channel.
+  That buffer is tapped from the inner net of the ``clk`` tree that gives the
+  least lead at FF above 45 ps over the flip-flops that launch into the
+  SRAMs, with an edge under 50 ps at its input.
+
+* Where a tree buffer's loads see an edge over 50 ps at SS on the placed
+  wires, the buffer gets the next larger size, so that the routed edges stay
+  under the limit.
+
+The lead covers the SRAMs' 50 ps hold with the uncertainty and the derates, so
+that no hold buffer is needed on the 2,128 SRAM inputs. It also gives the read
+data as much time again. Setup and hold are then repaired at SS and FF with a
+hold margin of 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+   * - port registers (input, output, both through-bus stages, chain ends)
+     - within 30 ps of the mean arrival, at SS and FF
+   * - SRAM clock lead over the launching flip-flops
+     - at least 45 ps at FF, about 80 ps at SS
+   * - slew at every clock-tree pin
+     - under 60 ps at SS
+
+Routing
+-------
+
+Signals route on M2 to M7. Global routing holds back 25% of each layer for
+detailed routing, and 15% of M6, which carries no straps. ASAP7 has no
+antenna rules, so the antenna repair finds nothing. Fill cells and decaps
+take the free sites after detailed routing. No metal fill is inserted.
+
+The repairs repeat the long wires between the two through-bus stages with
+pairs of inverters. After the last repair at global route, each of these
+inverters is replaced by the buffer of the nearest drive, so that nothing but
+buffers stands in the bus. For
+the drop analysis of the final report M8 and M9 get the resistance of the
+extraction rules, which the platform leaves out.
+
+ECO stage
+---------
+
+``flow/eco.tcl`` reads the routed database with its extracted parasitics at
+both corners and the constraints of the layout. Where setup or hold still
+misses, it takes out the fill and puts one buffer in front of each end that
+misses hold, in rounds until none misses, then repairs setup, legalizes,
+removes the wires of every net whose pins changed or moved, and routes those
+nets again incrementally before the fill goes back. Output ports are judged
+for hold without the reconvergence credit between the port's reference
+register and the launching register, because sign-off gives none there and
+the 60 ps window of the ``axi_clk`` source latency then falls on the port.
+Where nothing misses, the database passes unchanged. Its result, in the
+``eco`` variant of the flow, is the layout of record.
+
+.. image:: layout.png
+
+The picture shows the layout of record without the supply nets and fill. It
+is drawn by ``make picture`` with ``flow/layout_image.tcl``.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views under ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``shawville_cpe.gds``
+     - layout with the cells merged
+   * - ``shawville_cpe.lef``
+     - abstract, with every used layer blocked over the die
+   * - ``shawville_cpe_ss.lib``, ``shawville_cpe_ff.lib``
+     - timing models of the functional mode at SS and FF
+   * - ``shawville_cpe.v``, ``shawville_cpe.spef``
+     - final netlist and its extracted parasitics
+   * - ``shawville_cpe_func.sdc``, ``shawville_cpe_shift.sdc``
+     - constraints of both modes as the timer resolved them on the layout
+
+Each timing model is written in a session of its own with only its corner
+loaded. The constraints for the models leave out ``set_driving_cell``,
+because the driver's delay would otherwise be counted into every arc.
+

@@ -8,16 +8,18 @@ UNITS = through_bus axi_regs core_status ptrs_extractor ptrs_estimator phase_uni
 SYNTH_DIR = $(PROJECT_DIR)/build/synth/main
 FLOW_DIR = $(PROJECT_DIR)/build/flow
 RESULTS = $(FLOW_DIR)/results/asap7/shawville_cpe/base
+FINAL = $(FLOW_DIR)/results/asap7/shawville_cpe/eco
 
 include tools/tools.mk
 
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRH*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
 	PROJECT_DIR=$(PROJECT_DIR) SYNTH_DIR=$(SYNTH_DIR) NUM_CORES=8 \
-	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRH*" \
+	DONT_USE_CELLS="$(DONT_USE)" \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth synth-units stale-stages floorplan place ci-place
+.PHONY: synth synth-units stale-stages floorplan place cts route final eco ci-place
 
 # synthesis
 synth: $(SYNTH_DIR)/shawville_cpe.v
@@ -44,7 +46,9 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/shawville_cpe.v constraints/flow.sdc
 
 # A stage whose hook or settings changed is removed, so that the flow's make redoes it and what follows.
 STAGE_INPUTS = 2_1_floorplan:flow/config.mk,flow/scan_swap.tcl 2_2_floorplan_macro:flow/macros.tcl,flow/pins.tcl \
-	2_4_floorplan_pdn:flow/pdn.tcl 3_3_place_gp:flow/bus_regions.tcl,flow/scan_stitch.tcl 3_5_place_dp:flow/place_repair.tcl
+	2_4_floorplan_pdn:flow/pdn.tcl 3_3_place_gp:flow/bus_regions.tcl,flow/scan_stitch.tcl 3_5_place_dp:flow/place_repair.tcl \
+	4_1_cts:flow/cts_prepare.tcl,flow/cts_finish.tcl,tools/tools.mk \
+	5_1_grt:flow/route_layers.tcl,flow/bus_buffers.tcl 6_1_fill:flow/final_rc.tcl
 
 stale-stages:
 	@for entry in $(STAGE_INPUTS); do \
@@ -67,6 +71,35 @@ place: floorplan
 		> $(FLOW_DIR)/reports/asap7/shawville_cpe/base/3_place_timing.rpt 2>&1
 	grep -E '^(clk|axi_clk) ' $(FLOW_DIR)/reports/asap7/shawville_cpe/base/3_place_timing.rpt
 
+# clock trees, SRAM clock branch, then repair against the built trees
+cts: place
+	$(ORFS) cts
+
+# global and detailed route, fill
+route: cts
+	$(ORFS) route
+
+# final database, DEF, netlist, SPEF and GDS
+final: route
+	$(ORFS) finish
+
+# ECO stage on the routed database, for what the final extraction still finds; its result is the layout of record
+FILL = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+eco: final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	rm -rf $(FINAL) $(FLOW_DIR)/logs/asap7/shawville_cpe/eco $(FLOW_DIR)/reports/asap7/shawville_cpe/eco
+	mkdir -p $(FINAL) $(FLOW_DIR)/reports/asap7/shawville_cpe/eco
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(RESULTS)/6_final.spef \
+		RESULTS_DIR=$(FINAL) REPORTS_DIR=$(FLOW_DIR)/reports/asap7/shawville_cpe/eco PROJECT_DIR=$(PROJECT_DIR) \
+		DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
+		$(LAYOUT_SHELL) flow/eco.tcl > $(FINAL)/eco.log 2>&1 || { tail -20 $(FINAL)/eco.log; exit 1; }
+	grep '^eco' $(FINAL)/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
+	cp $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(FINAL)/
+
 # the CI part: placed design held to its constraints, macros and supplies, then the early sign-off and equivalence
 ci-place: synth place
 	for sdc in flow func shift; do \
@@ -78,3 +111,44 @@ ci-place: synth place
 		|| { grep 'check failed' $(RESULTS)/check_placed.log; tail -3 $(RESULTS)/check_placed.log; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 	$(MAKE) --no-print-directory -f flow/flow.mk equivalence
+
+# hand-off views: each timing view is written in a session of its own, with one corner loaded and no input driver,
+# because the driver's delay would otherwise be counted into every arc of the view
+HANDOFF = $(PROJECT_DIR)/build/handoff
+VIEW_SESSION = VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef VIEW_OUT=$(HANDOFF) $(LAYOUT_SHELL) flow/handoff_views.tcl
+
+.PHONY: handoff
+handoff: eco
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp constraints/func.sdc $(HANDOFF)/work/
+	sed '/set_driving_cell/d' constraints/flow.sdc > $(HANDOFF)/work/flow.sdc
+	for corner in SS FF; do \
+		VIEW_CORNER=$$corner VIEW_KIND=timing VIEW_SDC=$(HANDOFF)/work/func.sdc $(VIEW_SESSION) > $(HANDOFF)/work/$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/work/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		VIEW_CORNER=SS VIEW_KIND=$$mode VIEW_SDC=constraints/$$mode.sdc $(VIEW_SESSION) > $(HANDOFF)/work/$$mode.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/work/$$mode.log; exit 1; }; \
+	done
+	VIEW_CORNER=SS VIEW_KIND=lef VIEW_SDC=constraints/func.sdc $(VIEW_SESSION) > $(HANDOFF)/work/lef.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/work/lef.log; exit 1; }
+	cp $(FINAL)/6_final.gds $(HANDOFF)/shawville_cpe.gds
+	cp $(FINAL)/6_final.v $(HANDOFF)/shawville_cpe.v
+	cp $(FINAL)/6_final.spef $(HANDOFF)/shawville_cpe.spef
+	ls -l $(HANDOFF)
+
+# layout picture for the documents
+IMAGE_SHELL = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+.PHONY: picture
+picture: eco
+	echo 'gui::show "source $(PROJECT_DIR)/flow/layout_image.tcl" false' > $(FLOW_DIR)/layout_image_gui.tcl
+	IMAGE_DEF=$(FINAL)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png $(IMAGE_SHELL) $(FLOW_DIR)/layout_image_gui.tcl \
+		> $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
+
+# the project's own checks on the layout of record, and the sign-off run on a layout rebuilt up to it
+.PHONY: signoff-checks
+signoff-checks: eco
+	$(MAKE) --no-print-directory -k -f tools/checks.mk checks CHECK_RESULTS=$(FINAL) CHECK_BUS_NETLIST=$(FINAL)/6_final.v
+
+signoff: eco

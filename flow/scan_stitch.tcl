@@ -143,9 +143,20 @@ foreach flops $chains {
         $input disconnect
         $input connect $net
     } else {
+        # a buffer of its own keeps the port apart from the last flip-flop's functional loads
         if {$port_driver ne "NULL"} { $port_driver disconnect }
-        $scan_out disconnect
-        $scan_out connect $net
+        set port_net [$scan_out getNet]
+        if {$port_net eq "NULL"} {
+            set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+            $scan_out connect $port_net
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+        set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        $buffer setLocation [$core xMin] [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1000)}]
+        $buffer setPlacementStatus PLACED
     }
     puts $report [format "chain %2d  %-7s  %5d flops  first %s  last %s" $chain \
         [clock_port [lindex $flops 0]] [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -1,12 +1,13 @@
 read_db $::env(VIEW_ODB)
 set stem [file rootname $::env(VIEW_ODB)]
-write_def $stem.def
+if {![info exists ::env(VIEW_KEEP_DEF)]} { write_def $stem.def }
 
 # the netlist, and a copy without the scan outputs for the functional equivalence check
 if {[info exists ::env(VIEW_NETLIST)]} {
-    write_verilog -remove_cells {TAPCELL*} $stem.v
+    set physical {TAPCELL* FILLER* DECAP*}
+    write_verilog -remove_cells $physical $stem.v
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
     }
-    write_verilog -remove_cells {TAPCELL*} ${stem}_functional.v
+    write_verilog -remove_cells $physical ${stem}_functional.v
 }

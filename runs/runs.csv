@@ -7,3 +7,13 @@ place-setup-repair,detailed placement with setup repair,4,54991,31414.9,1.5,0.0,
 place-outline,detailed placement with setup repair,4,53414,31042.0,36.3,0.0,-62.7,0.0987,,runs/place-first.rst
 ci-place,detailed placement with setup repair,4,54659,31176.1,14.8,0.0,-64.8,0.0997,,runs/place-first.rst
 ci-place-bands,detailed placement with setup repair,4,55596,31261.1,13.0,0.0,-58.3,0.0981,,runs/through-bus-bands.rst
+cts-rvt,GDS and sign-off without drc,4,68670,32672,3.8,0.0,-5.6,43,0,runs/first-full-pass.rst
+cts-rvt-deep,clock tree,4,,32446,-124.5,,-75.5,26,,runs/clock-trees.rst
+bank-regions,global route,4,,,-64.1,,,2270,,runs/global-route.rst
+m6-capacity,GDS,4,,,3.5,,,18,0,runs/global-route.rst
+lvt-tree,GDS,4,65795,32352,28.6,0.0,6.1,18,0,runs/clock-trees.rst
+sram-branch,GDS and sign-off without drc,4,64968,32301,18.6,0.0,5.5,22,0,runs/clock-trees.rst
+via-rows,GDS and ECO,4,65685,32412,6.3,0.0,4.2,3,0,runs/global-route.rst
+bus-buffers,GDS and ECO,4,65685,32423,5.7,0.0,3.6,3,0,runs/through-bus-buffers.rst
+tree-sizing,GDS and ECO and sign-off without drc,4,65900,32435,14.5,0.0,6.5,4,0,runs/layout-of-record.rst
+core-via-rows,GDS and ECO and sign-off with drc unfinished,4,66434,32467,29.6,0.0,5.6,4,0,runs/layout-of-record.rst

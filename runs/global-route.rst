@@ -1,0 +1,73 @@
+Global route overflow
+=====================
+
+The first routed layout (cts-rvt in the clock-tree record) left overflow on
+M6 after global routing, although detailed routing then finished with no
+violation::
+
+  [INFO GRT-9010] 40 gcell edges exceed the adjusted capacity by 43 tracks; all have free tracks.
+  M6             1084552        231354           21.33%             2 /  0 / 55
+
+The overflowing edges lie over the SRAMs, within 12 um of their pin edges, in
+the lower half of the bottom row and the upper half of the top row where the
+``rd_out`` pins are. Their nets run from an SRAM's ``rd_out`` pin to a read
+register in the other vertical channel, for instance::
+
+  _013537_: u_bank3.u_sram/rd_out[135] at (181.1, 53.2)  u_bank3.read_data[135] at (90.1, 42.8)
+  _013985_: u_bank0.u_sram/rd_out[71] at (74.5, 44.0)    u_bank0.read_data[71] at (166.5, 43.9)
+
+So the read data of each bank crosses the field on M6 before it reaches its
+register. Each gcell on these edges also holds a stack of vias from the
+SRAM grid's M5 straps to M8, which takes most of its M6 tracks (capacity 1 to
+4 of 7).
+
+Tries
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow after repair
+     - worst setup after the tree
+     - result
+   * - cts-rvt
+     - none (M2 to M7 held back by 25%)
+     - 43 tracks on 40 edges
+     - +3.5 ps
+     - routed with no violation
+   * - bank-regions
+     - each bank's registers held in the channel that its pins face
+     - 2,270 tracks
+     - -64.1 ps
+     - dropped
+   * - m6-capacity
+     - M6 held back by 15%
+     - 18 tracks on 18 edges
+     - +3.5 ps
+     - kept
+   * - sram-branch
+     - the later clock stage, same routing settings
+     - 22 tracks on 22 edges
+     - +21.6 ps
+     - routed with no violation
+
+The regions of bank-regions kept the read registers beside their SRAMs, but
+the read multiplexer behind them joins all eight banks bit by bit, so the
+crossing moved to the mid-channel. Overflow rose on every layer and the
+placement lost 64 ps. The regions were taken out again.
+
+M6 carries no supply straps in this grid, only the vias between M5 and M8, so
+``flow/route_layers.tcl`` holds back 15% of it instead of 25%. The router
+takes no value below 15% for this layer (it reported 15% when given 10%).
+
+What is left
+------------
+
+The layout of record still has 22 gcell edges over their adjusted capacity by
+one track each, all on M6 beside the SRAM grid's via stacks, and all with free
+tracks. Detailed routing finished those nets with no violation, and the
+sign-off routing check passed. The requirement of no overflow at global route
+is not met. A grid that places fewer vias from M5 to M8 over the SRAMs' pin
+halves would free those tracks, at the cost of IR drop; it was not tried.
