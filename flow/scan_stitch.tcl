@@ -181,3 +181,6 @@ while {$removed} {
         set removed 1
     }
 }
+
+# supplies of the new port buffers
+global_connect
