@@ -24,6 +24,6 @@ test: model-check
 # what CI runs on every landing
 ci: test check-faults ci-place check-floorplan
 
-# the whole sign-off from a clean checkout, outside CI
+# the whole sign-off on a layout rebuilt up to the ECO stage, then the own checks; either failing fails
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status

@@ -52,6 +52,16 @@ Tries
      - 22 tracks on 22 edges
      - +21.6 ps
      - routed with no violation
+   * - via-rows
+     - vias from M5 to M8 over the SRAMs cut to four rows
+     - 3 tracks on 3 edges
+     - +21.8 ps
+     - kept, routed with no violation
+   * - strap-offset
+     - the SRAM grid's M5 straps 2.7 um from the SRAM edge, not 1.0
+     - 7 tracks on 7 edges
+     - +4.6 ps
+     - dropped
 
 The regions of bank-regions kept the read registers beside their SRAMs, but
 the read multiplexer behind them joins all eight banks bit by bit, so the
@@ -62,12 +72,22 @@ M6 carries no supply straps in this grid, only the vias between M5 and M8, so
 ``flow/route_layers.tcl`` holds back 15% of it instead of 25%. The router
 takes no value below 15% for this layer (it reported 15% when given 10%).
 
+Each via stack from an SRAM strap to an M8 strap filled the M8 strap's width
+of 1.6 um with cuts, and so blocked some 25 M6 tracks at every crossing.
+``flow/pdn.tcl`` now gives these stacks four rows of cuts. Moving the straps
+away from the pin edges instead (strap-offset) brought the overflow back up
+and was reverted.
+
 What is left
 ------------
 
-The layout of record still has 22 gcell edges over their adjusted capacity by
-one track each, all on M6 beside the SRAM grid's via stacks, and all with free
-tracks. Detailed routing finished those nets with no violation, and the
-sign-off routing check passed. The requirement of no overflow at global route
-is not met. A grid that places fewer vias from M5 to M8 over the SRAMs' pin
-halves would free those tracks, at the cost of IR drop; it was not tried.
+via-rows left 3 gcell edges over their adjusted capacity by one track each,
+two on M6 at the pin edge of ``u_bank1`` and ``u_bank5`` and one on M2 in a
+vertical channel, all with free tracks. The layout of record (core-via-rows,
+whose grid also changed in the strips) left 4::
+
+  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+
+Detailed routing finished those nets with no violation, and the sign-off
+routing and DRC checks passed. The requirement of no overflow at global route
+is not met by these four tracks.

@@ -42,20 +42,59 @@ not break:
 
 The stacks over the SRAMs already had four rows of cuts, and those in the
 strips now have them too (core-via-rows), which keeps every pad under 640 nm.
-The other rules were not mended.
+The other rules were left as they were.
 
 Sign-off of core-via-rows
 -------------------------
 
-The sign-off run on core-via-rows (``-j 4``) had passed these groups when this
-record was written: lock, size, placement, structure, design, lvs, grid,
-equiv, macros, crossings, power, bench, routing, coverage, parasitics,
-electrical, ir, slack, corners and rtl. Its DRC had read 49 of 125 windows
-after 20 minutes, and exceptions, constrained, clocks, sdc, gatesim, drc and
-mutants had not finished, so the run gives no verdict here. The first 42
-windows held no M6.W.2 marker and the other rules of the list above, except
-M2.A.1 and M3.A.1, which had not been met yet. Each of them stands in
-``signoff/pending``.
+The whole sign-off run on core-via-rows (``-j 4``, 56 minutes) passed every
+check but one::
+
+  PASS  drc          3 of 3 items passed, 3336 s
+        note: the deck ran on 125 of the die's 625 windows; --seed draws others
+        note: 45823 markers lie in 13 rules that stock blocks break too, and are not judged
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for shawville_cpe: run once with --record, and commit it
+  SIGNOFF FAIL shawville_cpe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The markers that the windows of tree-sizing held in rules outside the stock
+list were counted there by rule name only; the check itself judged none of
+them on core-via-rows (``drc_violations`` 0). The record check fails because
+the project has no recorded figures yet. It stands in ``signoff/pending``
+until a run with ``--record`` writes ``runs/signoff.csv``. The DRC read a fifth
+of the die's windows, as it does for every die of this size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure of the run
+     - value
+   * - setup slack, worst
+     - +29.6 ps
+   * - hold slack, worst
+     - +5.6 ps
+   * - clock skew
+     - 42.9 ps
+   * - port-register skew
+     - 16.5 ps
+   * - clock-pin slew at the typical corner
+     - 33.5 ps
+   * - clock latency
+     - 327.6 ps
+   * - static drop
+     - 1.11%
+   * - power
+     - 86.2 mW
+   * - placed cells, their area
+     - 66,434, 9,904.1 um2
+   * - utilization (cells, taps and SRAMs over the core)
+     - 54.9%
+   * - signal wire
+     - 706,773 um
+   * - router and deck violations
+     - 0 and 0
+   * - symbol cycles, PTRS latency, through-bus cycles
+     - 792, 32, 2
 
 Slacks of the sign-off run, in ps:
 

@@ -16,4 +16,4 @@ sram-branch,GDS and sign-off without drc,4,64968,32301,18.6,0.0,5.5,22,0,runs/cl
 via-rows,GDS and ECO,4,65685,32412,6.3,0.0,4.2,3,0,runs/global-route.rst
 bus-buffers,GDS and ECO,4,65685,32423,5.7,0.0,3.6,3,0,runs/through-bus-buffers.rst
 tree-sizing,GDS and ECO and sign-off without drc,4,65900,32435,14.5,0.0,6.5,4,0,runs/layout-of-record.rst
-core-via-rows,GDS and ECO and sign-off with drc unfinished,4,66434,32467,29.6,0.0,5.6,4,0,runs/layout-of-record.rst
+core-via-rows,GDS and ECO and full sign-off,4,66434,32467,29.6,0.0,5.6,4,0,runs/layout-of-record.rst
