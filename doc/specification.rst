@@ -492,3 +492,28 @@ chains 0 to 14 the ``clk`` flip-flops, balanced within 5%, so no chain mixes
 clocks. Every chain starts and ends beside the scan pins on the west edge.
 Clock gates are ``ICG`` cells behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``abb0b5f``. The outline that the 52% starting
+utilization gives is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 245.376
+     - 245.430
+     - 60,223
+   * - core
+     - 243.216
+     - 243.270
+     - 59,167
+
+Height over width is 1.0002. After the freeze an RTL change needs a reason from
+a report, a review or a failing test, recorded under ``runs/``.

@@ -10,39 +10,49 @@ after derotating it by its port's phase. The downlink precoder's 520-bit
 antenna-sample bus crosses the block from south to north through two register
 stages. Configuration and status sit behind AXI4-Lite.
 
-![Placed layout: the SRAM field in two rows of four, with the power grid](doc/images/layout.png)
+![Routed layout: the SRAM field in two rows of four, with the through bus crossing it](doc/layout.png)
 
-The picture shows the placed design of the CI flow (the routed layout is not
-finished). It is drawn by `scripts/layout_image.tcl`.
+The picture shows the routed layout of record (run `core-via-rows`), drawn by
+`make picture` (`flow/layout_image.tcl`).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-its bench against the reference model. The layout has been taken through
-placement. Clock trees, routing, GDS and the full sign-off run are open.
+The design is **not signed off**. On the layout of record the sign-off command
+passed every check but `record`, which fails because `runs/signoff.csv` had no
+row when that run was made (SIGNOFF FAIL, 28 passed, 5 not applicable). The
+project's own checks all pass on the same layout. The open items stand in
+`signoff/pending`. The RTL is frozen at commit `abb0b5f`, with the outline given
+below and in the specification (RTL freeze and outline).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 941 ps at SS, 30 ps setup uncertainty, 5% OCV | WNS +13.0 ps, TNS 0 (placed, ideal clocks, estimated wires) | `ci-place-bands` |
-| clock `axi_clk` | 1,882 ps, synchronous | WNS +512 ps (placed) | `ci-place-bands` |
-| accumulator loop slack | one cycle, no exception | +84.4 ps setup, +92.0 ps hold at SS (placed) | `ci-place-bands` |
-| hold at SS and FF | 10 ps uncertainty | -58.3 ps at SS before the clock tree; FF not yet timed | `ci-place-bands` |
-| cells | about 50,000 (ceiling 100,000) | 48,698 after synthesis at four lanes, 55,596 placed | `synth-first`, `ci-place-bands` |
-| starting utilization | 52% | 52.14% | `ci-place-bands` |
-| aspect (height over width) | 1.0 to 1.25 | 1.0002 (core 243.216 x 243.270 um) | `ci-place-bands` |
-| SLVT share | at most 32% of cells | 0% | `ci-place-bands` |
+| setup, `clk` | 941 ps at SS, 30 ps uncertainty, 5% OCV | +29.6 ps (func, SS) | `core-via-rows` |
+| setup, `axi_clk` | 1,882 ps, synchronous with `clk` | +436.7 ps (func, SS) | `core-via-rows` |
+| hold | 10 ps uncertainty, at SS and FF | +26.3 ps at SS, +5.6 ps at FF | `core-via-rows` |
+| accumulator loop | one cycle, no exception | +59.7 ps setup at SS, +14.8 ps hold at FF | `core-via-rows`, `acc_loop_slack` |
+| port-register skew | within 30 ps of the mean | 17.1 ps at SS, 12.3 ps at FF | `core-via-rows`, `port_skew` |
+| clock-pin slew | under 60 ps at SS | 56.5 ps at every tree pin, SS | `core-via-rows`, `clock_slew` |
+| SRAM clock lead (DR-10) | at least 45 ps at FF | 51.5 ps at FF, 88.7 ps at SS | `core-via-rows` |
+| IR drop | at most 3% per rail | 1.10% VDD, 1.11% VSS (typical, SRAMs at 5 mW) | `core-via-rows` |
+| DRC, LVS, routing | clean | pass (45,823 markers in rules that stock blocks break, 125 of 625 windows read); LVS pass; 0 router violations | `core-via-rows` |
+| cells | about 50,000 (ceiling 100,000) | 48,698 synthesized, 66,434 final | `synth-first`, `core-via-rows` |
+| starting utilization | 52% | 52.14% | `ci-place` |
+| outline, aspect | 1.0 to 1.25 | die 245.376 x 245.430 um, 1.0002 | `ci-place` |
+| SLVT share | at most 32% of cells | 0% | `core-via-rows`, `slvt_share` |
 | symbol throughput | at most 1,584 cycles a symbol | 792 cycles | bench `workload` |
-| PTRS latency | at most 52 cycles | 32 cycles | bench `workload` |
-| through bus | exactly 2 cycles, unchanged | 2 cycles on every word of every run | bench, all runs |
-| scan | 16 chains, chain 15 on `axi_clk`, within 5% | 15 chains of 829 to 830, one of 448 on `axi_clk` | `ci-place-bands` |
-| port-register skew | within 30 ps of the mean | not measured (no clock tree yet) | |
-| clock-pin slew | under 60 ps at SS | not measured (no clock tree yet) | |
-| IR drop | at most 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| PTRS latency | at most 52 cycles | 32 cycles (17 samples) | bench `workload` |
+| through bus | exactly 2 cycles, unchanged, no logic | 2 cycles on every word; buffers only on 520 of 520 bits | bench, `through_bus` |
+| scan | 16 chains, chain 15 on `axi_clk`, within 5% | 15 of 829 to 830, one of 448 on `axi_clk`; flush passes | `ci-place`, `scan_flush` |
+| power | no limit | 86.2 mW | `core-via-rows` |
 
-The figures come from commit `f411983` and the runs named, which are listed in
-`runs/runs.csv` with their records in `runs/`. The bench figures come from the
-sign-off command's bench check on the same RTL.
+Global routing of the layout of record left an overflow of 4 tracks on 4 gcell
+edges, which detailed routing cleared, and hold at FF keeps only 5.6 ps. Both
+are recorded in `runs/`. The timing views are estimates, since the SRAM has a
+typical view only.
+
+The figures come from commit `77f8a16` and the runs named, which are listed in
+`runs/runs.csv` with their records in `runs/`. A sign-off run with `--record`
+was started on that layout to write `runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -76,4 +86,7 @@ It runs the model's self-checks and
 `signoff run signoff/shawville_cpe.toml --only lock,design,bench,coverage,mutants`.
 `make ci` adds the planted faults of the own checks, the flow through global
 placement with its early sign-off and equivalence check, and the floorplan
-check. `make signoff` runs the whole sign-off command.
+check. `make signoff` rebuilds the layout up to the ECO stage, runs the whole
+sign-off command and then the own checks, and fails if either fails.
+`make handoff` collects the GDS, LEF, Liberty at SS and FF, netlist, SPEF and
+SDC under `build/handoff/`.
