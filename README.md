@@ -17,12 +17,17 @@ The picture shows the routed layout of record (run `core-via-rows`), drawn by
 
 ## Status
 
-The design is **not signed off**. On the layout of record the sign-off command
-passed every check but `record`, which fails because `runs/signoff.csv` had no
-row when that run was made (SIGNOFF FAIL, 28 passed, 5 not applicable). The
-project's own checks all pass on the same layout. The open items stand in
-`signoff/pending`. The RTL is frozen at commit `abb0b5f`, with the outline given
-below and in the specification (RTL freeze and outline).
+The sign-off command gives **SIGNOFF PASS** on the routed layout of record
+(run `core-via-rows`, record `runs/signoff-final.rst`): 29 checks passed and 5
+were not applicable. All eight of the project's own checks pass on the same
+layout. Both runs read the layout that the flow had built step by step. `make
+signoff` has not yet been run from a clean checkout in one go, and the
+design counts as signed off only once that run passes too. One flow script
+changed after the layout was built (the scan stitch now connects the supplies
+of its port buffers, which later stages did before). A rebuild therefore
+redoes placement, and that rebuild has not been run. No item stands in
+`signoff/pending`. The RTL is frozen at commit `abb0b5f`, with the outline
+given below and in the specification (RTL freeze and outline).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,9 +55,9 @@ edges, which detailed routing cleared, and hold at FF keeps only 5.6 ps. Both
 are recorded in `runs/`. The timing views are estimates, since the SRAM has a
 typical view only.
 
-The figures come from commit `77f8a16` and the runs named, which are listed in
-`runs/runs.csv` with their records in `runs/`. A sign-off run with `--record`
-was started on that layout to write `runs/signoff.csv`.
+The figures come from commit `77f8a16` (layout of record) and the runs named,
+which are listed in `runs/runs.csv` with their records in `runs/`. The sign-off
+figures are recorded in `runs/signoff.csv`.
 
 ## Layout of the repository
 
