@@ -188,8 +188,7 @@ The project's checks all passed on this layout::
   CHECK fourstate PASS 12 controls known for 389 cycles from reset
 
 The through-bus check was given the final netlist. The equivalence check
-proved the routed netlist equal to the RTL with ``scan_en`` at 0::
-
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+proved the routed netlist equal to the RTL with ``scan_en`` at 0. The
+checker's own log lines are kept with the tool notes (tools/logs).
 
 The hand-off views were written from this layout by ``make handoff``.
