@@ -20,14 +20,16 @@ export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
+# The flow's make redoes a stage when one of these hooks is newer than its database, so it reads copies that
+# take a new date only when their content changes.
 # macros and pins
-export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/hooks/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # power grid
-export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export PDN_TCL = $(WORK_HOME)/hooks/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -45,11 +47,11 @@ export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 15
 
 # final report: resistance for the M8 and M9 straps
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
 
 # global route layers and their capacity, and buffers only on the through bus after the last repair
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export FASTROUTE_TCL = $(WORK_HOME)/hooks/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/bus_buffers.tcl

@@ -24,8 +24,18 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # synthesis
 synth: $(SYNTH_DIR)/shawville_cpe.v
 
+# A stage is redone when the content of its inputs changes, never for a file's date alone: each stage keeps the
+# hash of its inputs beside its results, and a stamp takes a new date only when that hash changes.
+.PHONY: FORCE
+SYNTH_INPUTS = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/flow.sdc
+SYNTH_STAMP = $(PROJECT_DIR)/build/synth/main.inputs
+$(SYNTH_STAMP): FORCE
+	mkdir -p $(dir $@)
+	{ sha256sum $(SYNTH_INPUTS); echo LANES=$(LANES); } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis and the equivalence check read one copy of the RTL, taken when synthesis starts.
-$(SYNTH_DIR)/shawville_cpe.v: $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) tools/synth.tcl constraints/flow.sdc
+$(SYNTH_DIR)/shawville_cpe.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(shell cat $(FILE_LIST)) $(SYNTH_DIR)/rtl/
@@ -44,30 +54,40 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/shawville_cpe.v constraints/flow.sdc
 	cmp -s $(SYNTH_DIR)/shawville_cpe.v $@ || (cp $(SYNTH_DIR)/shawville_cpe.v $@ && rm -f $(RESULTS)/1_synth.odb)
 	cmp -s constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc || (cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb)
 
-# A stage whose hook or settings changed is removed, so that the flow's make redoes it and what follows.
+# A stage whose hooks or settings changed in content is removed, so that the flow's make redoes it and every
+# stage after it. The hash of each stage's inputs is kept beside its database.
 STAGE_INPUTS = 2_1_floorplan:flow/config.mk,flow/scan_swap.tcl 2_2_floorplan_macro:flow/macros.tcl,flow/pins.tcl \
 	2_4_floorplan_pdn:flow/pdn.tcl 3_3_place_gp:flow/bus_regions.tcl,flow/scan_stitch.tcl 3_5_place_dp:flow/place_repair.tcl \
-	4_1_cts:flow/cts_prepare.tcl,flow/cts_finish.tcl,tools/tools.mk \
+	4_1_cts:flow/cts_prepare.tcl,flow/cts_finish.tcl,flow/scan_reorder.tcl,tools/tools.mk \
 	5_1_grt:flow/route_layers.tcl,flow/bus_buffers.tcl 6_1_fill:flow/final_rc.tcl
+STAGE_SETTINGS = DONT_USE=$(DONT_USE)
 
+DATED_HOOKS = macros.tcl pdn.tcl route_layers.tcl
 stale-stages:
+	@mkdir -p $(RESULTS) $(FLOW_DIR)/hooks
+	@for hook in $(DATED_HOOKS); do cmp -s flow/$$hook $(FLOW_DIR)/hooks/$$hook || cp flow/$$hook $(FLOW_DIR)/hooks/$$hook; done
 	@for entry in $(STAGE_INPUTS); do \
-		stage=$(RESULTS)/$${entry%%:*}.odb; \
-		for input in $$(echo $${entry#*:} | tr , ' '); do \
-			if [ -f $$stage ] && [ $$input -nt $$stage ]; then echo "$$input changed: redo $${entry%%:*}"; rm -f $$stage; fi; \
-		done; \
+		stage=$(RESULTS)/$${entry%%:*}; \
+		hash=$$({ sha256sum $$(echo $${entry#*:} | tr , ' '); echo '$(STAGE_SETTINGS)'; } | sha256sum | cut -d' ' -f1); \
+		if [ -f $$stage.odb ] && [ "$$(cat $$stage.inputs 2>/dev/null)" != "$$hash" ]; then \
+			echo "inputs of $${entry%%:*} changed: redo it and what follows"; rm -f $$stage.odb; \
+		fi; \
+		echo $$hash > $$stage.inputs; \
 	done
 
 # floorplan, macros, pins, grid and scan swap
 floorplan: $(RESULTS)/1_2_yosys.v stale-stages
 	$(ORFS) floorplan
-	VIEW_ODB=$(RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/write_views.tcl > $(RESULTS)/2_floorplan.views.log 2>&1
+	[ $(RESULTS)/2_floorplan.def -nt $(RESULTS)/2_floorplan.odb ] || \
+		VIEW_ODB=$(RESULTS)/2_floorplan.odb $(LAYOUT_SHELL) flow/write_views.tcl > $(RESULTS)/2_floorplan.views.log 2>&1
 
 # placement, scan stitch and setup repair
 place: floorplan
 	$(ORFS) place
-	VIEW_ODB=$(RESULTS)/3_place.odb VIEW_NETLIST=1 $(LAYOUT_SHELL) flow/write_views.tcl > $(RESULTS)/3_place.views.log 2>&1
-	REPORT_ODB=$(RESULTS)/3_place.odb PROJECT_DIR=$(PROJECT_DIR) $(LAYOUT_SHELL) flow/report_timing.tcl \
+	[ $(RESULTS)/3_place.def -nt $(RESULTS)/3_place.odb ] || \
+		VIEW_ODB=$(RESULTS)/3_place.odb VIEW_NETLIST=1 $(LAYOUT_SHELL) flow/write_views.tcl > $(RESULTS)/3_place.views.log 2>&1
+	[ $(FLOW_DIR)/reports/asap7/shawville_cpe/base/3_place_timing.rpt -nt $(RESULTS)/3_place.odb ] || \
+		REPORT_ODB=$(RESULTS)/3_place.odb PROJECT_DIR=$(PROJECT_DIR) $(LAYOUT_SHELL) flow/report_timing.tcl \
 		> $(FLOW_DIR)/reports/asap7/shawville_cpe/base/3_place_timing.rpt 2>&1
 	grep -E '^(clk|axi_clk) ' $(FLOW_DIR)/reports/asap7/shawville_cpe/base/3_place_timing.rpt
 
@@ -88,7 +108,15 @@ FILL = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) $(forea
 eco: final
 	$(MAKE) --no-print-directory -f flow/flow.mk $(FINAL)/6_final.gds
 
-$(FINAL)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+ECO_STAMP = $(FLOW_DIR)/eco.inputs
+$(ECO_STAMP): FORCE
+	mkdir -p $(dir $@)
+	{ sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/route_layers.tcl constraints/flow.sdc; \
+		echo 'FILL=$(FILL) $(STAGE_SETTINGS)'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the flow's GDS merge runs on every call, so the ECO stage follows the routed database's content, not its GDS
+$(FINAL)/6_final.gds: $(ECO_STAMP)
 	rm -rf $(FINAL) $(FLOW_DIR)/logs/asap7/shawville_cpe/eco $(FLOW_DIR)/reports/asap7/shawville_cpe/eco
 	mkdir -p $(FINAL) $(FLOW_DIR)/reports/asap7/shawville_cpe/eco
 	ECO_ODB=$(RESULTS)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(RESULTS)/6_final.spef \
