@@ -168,6 +168,9 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$resized} break
 }
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # constraints again, now that port budgets can refer to the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -19,16 +19,20 @@ source $::env(PROJECT_DIR)/flow/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
 
+# Hold is repaired here to 12 ps, because flat timing of the block inside its top reads hold some 4 to 6 ps worse
+# than the block alone, and sign-off's extraction read up to 1 ps below this one.
+set hold_target 12.0
+
 # Ends that miss hold, by name. Sign-off's timer gives an output port no reconvergence credit between its reference
 # register and the launching register, which the flow's timer gives (75 ps on the AXI read data, over the 60 ps
 # window of the axi_clk source latency), so output ports are judged with that credit off.
 proc hold_ends {} {
     set ends {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $::hold_target] {
         dict set ends [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
     }
     set ::sta_crpr_enabled 0
-    foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 100000 -slack_max 0] {
+    foreach path [find_timing_paths -to [all_outputs] -path_delay min -group_path_count 100000 -slack_max $::hold_target] {
         dict set ends [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
     }
     set ::sta_crpr_enabled 1
@@ -39,7 +43,7 @@ proc misses {} {
     set paths [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]
     set setup_worst [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : 0.0}]
     set ends [hold_ends]
-    set hold_worst [expr {[dict size $ends] ? min(0.0, [tcl::mathfunc::min {*}[dict values $ends]]) : 0.0}]
+    set hold_worst [expr {[dict size $ends] ? [tcl::mathfunc::min {*}[dict values $ends]] : 0.0}]
     list [llength $paths] $setup_worst [dict size $ends] $hold_worst
 }
 
@@ -59,7 +63,7 @@ proc net_signatures {} {
 }
 
 lassign [misses] setup_count setup_worst hold_count hold_worst
-puts [format "eco before: %d setup misses (worst %.1f ps), %d hold misses (worst %.1f ps)" \
+puts [format "eco before: %d setup misses (worst %.1f ps), %d ends under the hold target (worst %.1f ps)" \
     $setup_count $setup_worst $hold_count $hold_worst]
 
 if {$setup_count || $hold_count} {
@@ -110,7 +114,7 @@ if {$setup_count || $hold_count} {
     global_connect
     check_placement
     lassign [misses] setup_count setup_worst hold_count hold_worst
-    puts [format "eco after, new wires unextracted: %d setup misses (worst %.1f ps), %d hold misses (worst %.1f ps)" \
+    puts [format "eco after, new wires unextracted: %d setup misses (worst %.1f ps), %d ends under the hold target (worst %.1f ps)" \
         $setup_count $setup_worst $hold_count $hold_worst]
 } else {
     puts "eco: nothing to repair"
