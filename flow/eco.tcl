@@ -120,5 +120,7 @@ if {$setup_count || $hold_count} {
     puts "eco: nothing to repair"
 }
 
+source [file join [file dirname [info script]] sram_pin_ends.tcl]
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

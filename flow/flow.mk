@@ -111,7 +111,8 @@ eco: final
 ECO_STAMP = $(FLOW_DIR)/eco.inputs
 $(ECO_STAMP): FORCE
 	mkdir -p $(dir $@)
-	{ sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/route_layers.tcl constraints/flow.sdc; \
+	{ sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl flow/sram_pin_ends.tcl flow/route_layers.tcl \
+		constraints/flow.sdc; \
 		echo 'FILL=$(FILL) $(STAGE_SETTINGS)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -165,14 +166,6 @@ handoff: eco
 	cp $(FINAL)/6_final.v $(HANDOFF)/shawville_cpe.v
 	cp $(FINAL)/6_final.spef $(HANDOFF)/shawville_cpe.spef
 	ls -l $(HANDOFF)
-
-# layout picture for the documents
-IMAGE_SHELL = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
-.PHONY: picture
-picture: eco
-	echo 'gui::show "source $(PROJECT_DIR)/flow/layout_image.tcl" false' > $(FLOW_DIR)/layout_image_gui.tcl
-	IMAGE_DEF=$(FINAL)/6_final.def IMAGE_FILE=$(PROJECT_DIR)/doc/layout.png $(IMAGE_SHELL) $(FLOW_DIR)/layout_image_gui.tcl \
-		> $(FLOW_DIR)/layout_image.log 2>&1 || { tail -20 $(FLOW_DIR)/layout_image.log; exit 1; }
 
 # the project's own checks on the layout of record, and the sign-off run on a layout rebuilt up to it
 .PHONY: signoff-checks
