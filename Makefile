@@ -7,6 +7,8 @@ SIGNOFF_CONFIG ?= signoff/shawville_cpe.toml
 all: ci
 
 include flow/flow.mk
+include flow/pictures.mk
+include tools/integration.mk
 include tools/bench.mk
 include tools/checks.mk
 
@@ -25,5 +27,6 @@ test: model-check
 ci: test check-faults ci-place check-floorplan
 
 # the whole sign-off on a layout rebuilt up to the ECO stage, then the own checks; either failing fails
+SIGNOFF_FLAGS ?=
 signoff:
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS); status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
