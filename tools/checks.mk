@@ -110,3 +110,36 @@ check-fourstate-netlist: $(CHECK_MODELS)
 
 check-faults:
 	@bash tests/run_check_faults.sh
+
+# hand-off views against the final layout they came from, after make handoff
+CHECK_VIEWS ?= build/handoff
+CHECK_VIEWS_RESULTS ?= build/flow/results/asap7/shawville_cpe/eco
+CHECK_VIEWS_BUILD = $(CHECK_BUILD)/views
+
+# $(call check_script,LOG,ARGUMENTS)
+check_script = mkdir -p $(dir $(1)); $(CHECK_PYTHON) $(2) > $(1) 2>&1; echo "session exit $$?" >> $(1)
+
+# the timing sessions read the functional SDC without its input drivers, as the timing views were written
+.PHONY: check-views
+check-views:
+	@rm -rf $(CHECK_VIEWS_BUILD)
+	@mkdir -p $(CHECK_VIEWS_BUILD)
+	@-cp $(CHECK_FUNC_SDC) $(CHECK_VIEWS_BUILD)/func.sdc
+	@-sed '/set_driving_cell/d' $(dir $(CHECK_FUNC_SDC))flow.sdc > $(CHECK_VIEWS_BUILD)/flow.sdc
+	@for corner in SS FF; do \
+	  $(call check_session,$(CHECK_VIEWS_BUILD)/$$corner.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_VIEWS_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(CHECK_VIEWS_RESULTS)/6_final.spef CHECK_SDC=$(CHECK_VIEWS_BUILD)/func.sdc \
+	    CHECK_MEASURES=$(CHECK_VIEWS_BUILD)/$$corner.txt, \
+	    scripts/view_timing.tcl); \
+	done
+	@$(call check_script,$(CHECK_VIEWS_BUILD)/lef.log, \
+	  scripts/check_views.py lef --lef $(CHECK_VIEWS)/shawville_cpe.lef --def $(CHECK_VIEWS_RESULTS)/6_final.def)
+	@$(call check_script,$(CHECK_VIEWS_BUILD)/liberty.log, \
+	  scripts/check_views.py liberty --corner SS $(CHECK_VIEWS)/shawville_cpe_ss.lib $(CHECK_VIEWS_BUILD)/SS.txt \
+	  --corner FF $(CHECK_VIEWS)/shawville_cpe_ff.lib $(CHECK_VIEWS_BUILD)/FF.txt)
+	@$(call check_script,$(CHECK_VIEWS_BUILD)/names.log, \
+	  scripts/check_views.py names --netlist $(CHECK_VIEWS)/shawville_cpe.v --spef $(CHECK_VIEWS)/shawville_cpe.spef \
+	  --sdc $(CHECK_VIEWS)/shawville_cpe_func.sdc --sdc $(CHECK_VIEWS)/shawville_cpe_shift.sdc \
+	  $(foreach kind,v spef gds,--copy $(CHECK_VIEWS)/shawville_cpe.$(kind)=$(CHECK_VIEWS_RESULTS)/6_final.$(kind)))
+	@$(call check_verdict,views,$(foreach part,SS FF lef liberty names,$(CHECK_VIEWS_BUILD)/$(part).log))
