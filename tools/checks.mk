@@ -143,3 +143,7 @@ check-views:
 	  --sdc $(CHECK_VIEWS)/shawville_cpe_func.sdc --sdc $(CHECK_VIEWS)/shawville_cpe_shift.sdc \
 	  $(foreach kind,v spef gds,--copy $(CHECK_VIEWS)/shawville_cpe.$(kind)=$(CHECK_VIEWS_RESULTS)/6_final.$(kind)))
 	@$(call check_verdict,views,$(foreach part,SS FF lef liberty names,$(CHECK_VIEWS_BUILD)/$(part).log))
+
+.PHONY: check-views-faults
+check-views-faults:
+	@bash tests/run_check_faults.sh views
