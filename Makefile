@@ -9,6 +9,7 @@ all: ci
 include flow/flow.mk
 include flow/pictures.mk
 include tools/integration.mk
+include formal/formal.mk
 include tools/bench.mk
 include tools/checks.mk
 

@@ -63,13 +63,29 @@ Coverage and mutants
 Coverage of the RTL over all runs is 99.3% of lines and 99.1% of branches. The
 sign-off command's default draw of mutants catches 29 of 30 over all modules
 and 18 of 20 in control logic. Draws with other seeds were run too. The
-survivors below were studied, and no input at the ports can reach them.
+survivors below were studied. For all but the first, reasoning shows that no
+input at the ports can reach them. For the first this is not established and
+stands as an open weakness.
 
-* The phase unit's result queue is never written. With five buffer slots and
-  at least 16 PTRS elements an estimate, a PTRS event always waits at the head
-  of the event queue for its own result, by at least eight cycles, so no result
-  has to wait. Mutants of its pointers survive. The queue was kept because the
-  phase unit's own reasoning allows two waiting results.
+* The phase unit's result queue is not written in any run of the bench, and
+  mutants of its pointers survive. A PTRS event must reach the head of the
+  event queue no later than its sums leave the vectoring, and the phase unit
+  alone does not ensure this. When the symbol buffer always has a free slot,
+  the queue is written by this stream, in a slot with allocation 0 to 8, no
+  DMRS, ``L`` = 4 and 16 PTRS elements: single-element bursts at symbols 0
+  to 3, a full PTRS burst at symbol 4, single-element bursts at symbols 5
+  to 10 (the PTRS burst at 8 closes early) and then a slot start PTRS burst.
+  Its result arrives one cycle before its event reaches the head. In the
+  block the five buffer slots hold that burst back until earlier bursts have
+  left, and the same stream leaves the queue empty. An unbounded proof over
+  the extractor, estimator, phase unit and symbol buffer from reset
+  (``make prove``, ``formal/``, property-directed reachability with the
+  SRAM read data and every input of those units free) was undecided after
+  25 minutes, so it fails. A bounded search found no write within 45 cycles of
+  reset, which is no proof. The same job on a copy whose queue is pushed with
+  every result fails its property at step 31 (``make prove-fault``). The
+  queue was kept because the phase unit's own reasoning allows two waiting
+  results.
 * Extra loads of the phase unit's resolve registers always happen before they
   are loaded again, so their outputs never change.
 * A vectoring mutant that needs ``y`` above ``2^26`` after eight iterations
