@@ -212,8 +212,18 @@ stitched into 16 chains by place.
   every stage. The port buffer of ``scan_out`` takes the last flip-flop's
   output in place of the RTL's constant.
 
-The flow writes each chain's flip-flops in order to ``scan_chains.txt`` in its
-results folder.
+Once the clock trees are built, each chain is ordered again within its band
+so that neighbours share a leaf of the tree. A chain keeps its flip-flops and
+its two ends. The flip-flops of one leaf net follow each other, and the leaves
+follow the chain's loop through its band, east along the lower half and west
+along the upper half, taken at each leaf's centre. A shift path between two
+flip-flops of one leaf needs no hold buffer, so the order cut the hold buffers
+on shift paths by two thirds (Shawville-CPE run records, closure).
+
+The flow writes each chain's flip-flops in their stitched order to
+``scan_chains.txt`` and in their final order to ``scan_order.txt``, both in
+its base results folder. The final order is the chain order file of the
+hand-off.
 
 Clocks and constraints
 ----------------------
@@ -294,7 +304,9 @@ for.
 The lead covers the SRAMs' 50 ps hold with the uncertainty and the derates, so
 that no hold buffer is needed on the 2,128 SRAM inputs. It also gives the read
 data as much time again. Setup and hold are then repaired at SS and FF with a
-hold margin of 5 ps.
+hold margin of 15 ps. Flat timing of the block inside its top reads hold some
+4 to 6 ps worse than the block alone, so the block is closed with at least
+10 ps of hold at sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -329,19 +341,38 @@ ECO stage
 ``flow/eco.tcl`` reads the routed database with its extracted parasitics at
 both corners and the constraints of the layout. Where setup or hold still
 misses, it takes out the fill and puts one buffer in front of each end that
-misses hold, in rounds until none misses, then repairs setup, legalizes,
+has less than 12 ps of hold, in rounds until none has, then repairs setup, legalizes,
 removes the wires of every net whose pins changed or moved, and routes those
 nets again incrementally before the fill goes back. Output ports are judged
 for hold without the reconvergence credit between the port's reference
 register and the launching register, because sign-off gives none there and
 the 60 ps window of the ``axi_clk`` source latency then falls on the port.
-Where nothing misses, the database passes unchanged. Its result, in the
-``eco`` variant of the flow, is the layout of record.
+Where nothing misses, the database passes unchanged.
+
+The router ends each M4 wire on an SRAM pin at the pin's inner edge. The pin
+is 24 nm deep, and the macro's own M4 begins 24 nm beyond it, where the
+kit's deck asks for 40 nm between line ends (M4.S.2). The ECO stage therefore
+moves the end point of each such wire towards the macro's edge, so that the
+wire overlaps the pin by 6 nm and stands 42 nm off the macro's metal
+(``flow/sram_pin_ends.tcl``). Its result, in the ``eco`` variant of the flow,
+is the layout of record.
 
 .. image:: layout.png
 
-The picture shows the layout of record without the supply nets and fill. It
-is drawn by ``make picture`` with ``flow/layout_image.tcl``.
+The picture shows the layout of record without wires, supply nets and fill:
+the eight SRAMs with their orientation, the placed cells in grey, the strips
+and channels, and both through-bus stages in their bands. The pins are far
+below a pixel wide, so each pin group is drawn as a ruler from its first pin
+to its last. It is drawn by ``make picture`` with ``flow/layout_image.tcl``.
+
+.. image:: placement.png
+
+The second picture colours each cell by unit. Registers, clock gates and
+SRAMs keep their hierarchical names after synthesis. Every other cell takes
+the unit that most of its assigned neighbours have, in waves outward from the
+named cells over nets of up to 24 pins, since wider nets (clock roots,
+resets, ``scan_en``) would pull cells towards the largest unit. It is drawn
+by ``make picture-placement`` with ``flow/placement_image.tcl``.
 
 Hand-off views
 --------------

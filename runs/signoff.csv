@@ -3,15 +3,15 @@ shawville_cpe,bench_full_rate_end_ns,20934
 shawville_cpe,bench_ptrs_latency_cycles,32
 shawville_cpe,bench_symbol_cycles,792
 shawville_cpe,bench_through_cycles,2
-shawville_cpe,cell_area_um2,9904.08
+shawville_cpe,cell_area_um2,9712.88
 shawville_cpe,core_area_um2,59167.2
 shawville_cpe,die_area_um2,60222.6
 shawville_cpe,excepted_endpoints,0
 shawville_cpe,exceptions,2
-shawville_cpe,hold_slack_ns,0.005567
+shawville_cpe,hold_slack_ns,0.012734
 shawville_cpe,period_ns,0.941
-shawville_cpe,power_mw,86.1875
-shawville_cpe,setup_slack_ns,0.029591
+shawville_cpe,power_mw,86.3448
+shawville_cpe,setup_slack_ns,0.027754
 shawville_cpe,synth_cells,48835
 shawville_cpe,timed_endpoints,57524
-shawville_cpe,wire_length_um,706773
+shawville_cpe,wire_length_um,708437
