@@ -165,6 +165,7 @@ handoff: eco
 	cp $(FINAL)/6_final.gds $(HANDOFF)/shawville_cpe.gds
 	cp $(FINAL)/6_final.v $(HANDOFF)/shawville_cpe.v
 	cp $(FINAL)/6_final.spef $(HANDOFF)/shawville_cpe.spef
+	cp $(RESULTS)/scan_order.txt $(HANDOFF)/shawville_cpe_scan_order.txt
 	ls -l $(HANDOFF)
 
 # the project's own checks on the layout of record, and the sign-off run on a layout rebuilt up to it

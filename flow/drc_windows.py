@@ -1,0 +1,82 @@
+"""Windows of the die that sign-off's DRC runs read, and their markers by rule.
+
+Each window file of a run holds the shapes that touch one window of the die's 25 by 25 grid, with whole cells at
+its edges. A window is placed between the far edge of its shapes that lies lowest and the near edge that lies
+highest. The markers come from the run's violations.txt.
+
+usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]
+"""
+import collections
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+GRID = 25
+BOUNDARY = (235, 0)
+
+
+def windows(folder, die):
+    found = set()
+    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not files:
+        raise SystemExit(f"{folder}: no window files")
+    for path in files:
+        layout = db.Layout()
+        layout.read(path)
+        # every shape touches the window, so the window spans at least from the lowest far edge to the highest near edge
+        low_x = low_y = float("inf")
+        high_x = high_y = float("-inf")
+        for layer in layout.layer_indexes():
+            if layout.get_info(layer).layer == BOUNDARY[0]:
+                continue
+            for shape in layout.top_cell().each_shape(layer):
+                box = shape.dbbox()
+                low_x, low_y = min(low_x, box.right), min(low_y, box.top)
+                high_x, high_y = max(high_x, box.left), max(high_y, box.bottom)
+        if low_x == float("inf"):
+            raise SystemExit(f"{path}: no shapes to place the window")
+        x, y = (low_x + high_x) / 2, (low_y + high_y) / 2
+        found.add((min(GRID - 1, int(x / die.width() * GRID)), min(GRID - 1, int(y / die.height() * GRID))))
+    return len(files), found
+
+
+def markers(folder):
+    path = os.path.join(folder, "violations.txt")
+    if not os.path.exists(path):
+        raise SystemExit(f"{folder}: no violations.txt")
+    counts = collections.Counter()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                raise SystemExit(f"{path}:{number}: unread line")
+            counts[fields[0]] += 1
+    return counts
+
+
+def main():
+    folders = sys.argv[1:]
+    if not folders:
+        raise SystemExit(__doc__)
+    die = None
+    union = set()
+    for folder in folders:
+        if die is None:
+            layout = db.Layout()
+            layout.read(sorted(glob.glob(os.path.join(folder, "window*.gds")))[0])
+            die = layout.top_cell().dbbox()
+        count, found = windows(folder, die)
+        union |= found
+        counts = markers(folder)
+        print(f"{folder}: {count} window files, {len(found)} distinct windows, {sum(counts.values())} markers")
+        for rule, number in sorted(counts.items()):
+            print(f"  {rule:16s} {number:7d}")
+    print(f"all runs: {len(union)} of {GRID * GRID} windows read")
+    rows = [''.join('#' if (column, row) in union else '.' for column in range(GRID)) for row in reversed(range(GRID))]
+    print("\n".join(rows))
+
+
+if __name__ == "__main__":
+    main()
