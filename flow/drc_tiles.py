@@ -64,7 +64,9 @@ def markers(report):
     database = rdb.ReportDatabase("")
     database.load(report)
     for item in database.each_item():
-        rule = database.category_by_id(item.category_id()).name()
+        category = database.category_by_id(item.category_id())
+        # one category of the deck has a blank name, and its rule stands in its description
+        rule = category.name() if category.name().strip() else category.description()
         cell = database.cell_by_id(item.cell_id()).name()
         for value in item.each_value():
             shape = value.box() if value.is_box() else value.polygon().bbox() if value.is_polygon() else \
