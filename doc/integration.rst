@@ -1,64 +1,666 @@
-Integration notes
-=================
+Shawville-CPE integration notes
+===============================
 
-Shawville-CPE is delivered as a hard macro with its GDS, LEF, final netlist,
-SPEF, SDC, and timing views at SS and FF. The baseband top places eight copies,
-one per component carrier, between the downlink precoder (south) and the
-fronthaul block (north).
+Shawville-CPE is delivered as a hard macro of 245.376 by 245.430 um with its
+GDS, LEF, final netlist, SPEF, the constraints of both modes, timing views at
+SS and FF (Shawville-CPE floorplan and clocking, Hand-off views) and the order
+of its scan chains. The baseband top places eight copies, one per component
+carrier, between the downlink precoder in the south and the fronthaul block in
+the north. Each copy takes the equalizer stream and its configuration on the
+west edge, sends the derotated stream from the east edge, and carries the
+precoder's antenna-sample bus from its south edge to its north edge.
+
+Figures
+-------
+
+The figures in these notes are measured on a layout by ``make
+integration-figures``. ``flow/report_integration.py`` reads the final DEF
+(pins, power straps), the scan chain order file and the sign-off figures.
+``flow/report_integration.tcl`` reads the final database and its SPEF in six
+timing sessions, SS and FF each with the functional, shift and layout
+constraints, with one corner loaded in a session. The joined report is
+``build/integration/figures.txt``. Make variables select the layout
+(``INTEGRATION_RESULTS``), the name of the run (``INTEGRATION_RUN``) and the
+sign-off report (``INTEGRATION_SIGNOFF_REPORT``).
+
+Every table names the run that gave its figures. The run ``closure`` is the
+released layout, built through ``make eco`` by the flow of commit 886912c. A
+rebuild from a clean checkout gave a final DEF with the same SHA-256, and so
+does the layout that the sign-off run of record read, so the sign-off figures
+quoted here belong to the same layout. The timing figures of the run
+``closure`` come from the router's timer. They differ from those of sign-off,
+which extracts the layout again.
+
+Pin sides
+---------
+
+Positions are pin centres along the edge, y on the west and east edges and x
+on the south and north edges. Every pin is flush with the die edge. Pins on
+the west and east edges are 0.084 um deep and 0.024 um wide on M4, and pins on
+the south and north edges 0.024 um wide and 0.084 um deep on M5. The order of
+the ports along each edge is given in Shawville-CPE floorplan and clocking,
+Pins.
+
+.. list-table:: Pins (run ``closure``)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - from (um)
+     - to (um)
+     - pitch (um)
+   * - ``eq_*``
+     - west
+     - M4
+     - 136
+     - 3.996
+     - 134.652
+     - 0.816 to 0.864
+   * - ``rst_n``, ``clk``, ``scan_en``, ``axi_clk``, ``axi_rst_n``
+     - west
+     - M4
+     - 5
+     - 135.516
+     - 138.924
+     - 0.816 to 0.864
+   * - ``s_axi_*``
+     - west
+     - M4
+     - 106
+     - 139.788
+     - 241.452
+     - 0.816 to 0.864
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - west
+     - M4
+     - 32
+     - 10.812
+     - 234.588
+     - pairs 14.496 to 15.408 apart
+   * - ``dr_*``
+     - east
+     - M4
+     - 147
+     - 33.756
+     - 211.740
+     - 1.200 to 1.248
+   * - ``thru_in_data``, ``thru_in_ctrl``
+     - south
+     - M5
+     - 520
+     - 40.620
+     - 215.004
+     - 0.336
+   * - ``thru_out_data``, ``thru_out_ctrl``
+     - north
+     - M5
+     - 520
+     - 40.620
+     - 215.004
+     - 0.336
+
+The scan pin pairs sit among the other west pins, which leaves a gap of up to
+2.592 um in those groups where a pair lies.
 
 Clocks
 ------
 
 ``clk`` (941 ps) and ``axi_clk`` (1,882 ps) are synchronous. The top divides
 ``axi_clk`` from ``clk`` and must deliver its rising edges within 30 ps of every
-other rising edge of ``clk`` at the block's pins, at every corner. The block's
-SDC models this window as a source latency of -30 ps to +30 ps on ``axi_clk``,
-and the block's hold and setup on every path between the two clocks are closed
-inside that window only. A top that cannot hold the window must not use this
-macro unchanged.
+other rising edge of ``clk`` at the pins, at every corner, with its own skew
+and on-chip variation counted. The constraints model this window as a source
+latency of -30 ps to +30 ps on ``axi_clk``, and hold and setup on every path
+between the two clocks are closed inside that window only. A top that cannot
+hold the window must not use this macro unchanged.
 
-Port budgets count from the mean clock arrival at the block's registers. The
-timing views are written from an SDC without the driving cells, one corner per
-session.
+Every input, the clock pins included, was timed as driven by
+``BUFx4_ASAP7_75t_R``. That driver gave the pin slews in the table below. A
+slower edge at a clock pin lengthens the insertion.
 
-Pin sides
----------
+Insertion is counted from the clock pin to the clock pins of the registers,
+with the source latency of the constraints taken off. The minimum, mean and
+maximum are those of the midway arrival, halfway between the early and the
+late arrival, which the 5% derates set apart. The SRAM clock pins are on a
+branch of ``clk`` that leads the flip-flops on purpose.
 
-.. list-table::
+.. list-table:: Clock insertion in ps (run ``closure``, functional constraints)
    :header-rows: 1
 
-   * - edge
-     - ports
-   * - west
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n`` (middle), ``eq_*``,
-       ``s_axi_*``, ``scan_*``
-   * - east
-     - ``dr_*``
-   * - south
-     - ``thru_in_data``, ``thru_in_ctrl``
-   * - north
-     - ``thru_out_data``, ``thru_out_ctrl``
+   * - clock pins
+     - corner
+     - pins
+     - pin slew
+     - min
+     - mean
+     - max
+     - early mean
+     - late mean
+   * - ``clk`` flip-flops
+     - SS
+     - 12,449
+     - 20.3
+     - 305.1
+     - 321.3
+     - 343.5
+     - 296.8
+     - 345.7
+   * - ``clk`` flip-flops
+     - FF
+     - 12,449
+     - 10.4
+     - 185.8
+     - 198.9
+     - 215.1
+     - 184.7
+     - 213.2
+   * - SRAM clock pins
+     - SS
+     - 8
+     - 20.3
+     - 239.7
+     - 245.0
+     - 249.9
+     - 227.6
+     - 262.4
+   * - SRAM clock pins
+     - FF
+     - 8
+     - 10.4
+     - 152.9
+     - 154.8
+     - 156.4
+     - 144.3
+     - 165.3
+   * - ``axi_clk`` flip-flops
+     - SS
+     - 448
+     - 16.9
+     - 322.4
+     - 328.0
+     - 331.0
+     - 304.2
+     - 351.8
+   * - ``axi_clk`` flip-flops
+     - FF
+     - 448
+     - 7.9
+     - 185.5
+     - 190.2
+     - 191.9
+     - 177.1
+     - 203.3
+
+The top must treat each clock pin as a sink that already carries the mean
+insertion of its flip-flops, 321.3 ps at SS and 198.9 ps at FF for ``clk``, so
+that its tree reaches the registers inside when it reaches its own. The port
+budgets count from that instant. The ``axi_clk`` tree inside the block is
+6.8 ps longer than the ``clk`` tree at SS and 8.7 ps shorter at FF, which the
+timing of the block covers, so both pins can be balanced to the ``clk``
+figure. The SRAM branch does not enter the balance.
+
+Port budgets
+------------
+
+Budgets are the largest external delays of the functional constraints, and
+every minimum delay is zero. They count from the mean clock arrival at the
+registers of the block, which the constraints take as the register nearest the
+mean (``-reference_pin``) at each corner. With the tree of the top balanced as
+above, that instant is the clock edge at the registers of the top. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+
+.. list-table:: Budgets of the functional constraints
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - equalizer stream (``eq_*``)
+     - ``clk``
+     - 380
+     - 380
+   * - derotated stream (``dr_*``)
+     - ``clk``
+     - 380
+     - 380
+   * - through bus (``thru_in_*``, ``thru_out_*``)
+     - ``clk``
+     - 510
+     - 470
+   * - AXI4-Lite (``s_axi_*``)
+     - ``axi_clk``
+     - 940
+     - 940
+   * - ``rst_n``
+     - ``clk``
+     - 380
+     -
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 940
+     -
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
+     - ``clk``
+     - 380 (4,000 in shift)
+     - 380 (4,000 in shift)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``axi_clk``
+     - 380 (4,000 in shift)
+     - 380 (4,000 in shift)
+
+The reference instant lies 321.2 ps after the edge at the ``clk`` pin and
+328.0 ps after the edge at the ``axi_clk`` pin at SS, and 198.9 ps and
+190.2 ps at FF (run ``closure``). ``scan_en`` is held by case analysis in both
+modes and is treated under Test.
+
+The slack beyond each budget is what the block leaves to the top. Setup slack
+can be spent outside the block on an input or output path. Hold slack is how far
+before the reference instant an input may already change, and how much hold a
+register outside may ask of an output.
+
+.. list-table:: Port slack in ps (run ``closure``, functional constraints)
+   :header-rows: 1
+
+   * - ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``eq_*`` inputs
+     - 174.0
+     - 41.7
+     - 334.4
+     - 22.1
+   * - ``eq_ready``
+     - 275.8
+     - 145.7
+     - 412.4
+     - 41.3
+   * - ``dr_*`` outputs
+     - 231.5
+     - 105.6
+     - 411.7
+     - 37.6
+   * - ``dr_ready``
+     - 72.1
+     - 41.9
+     - 275.8
+     - 25.1
+   * - ``thru_in_*``
+     - 124.6
+     - 65.1
+     - 254.4
+     - 28.7
+   * - ``thru_out_*``
+     - 192.2
+     - 93.4
+     - 329.3
+     - 23.6
+   * - ``s_axi_*`` inputs
+     - 425.2
+     - 116.2
+     - 650.4
+     - 20.6
+   * - ``s_axi_*`` outputs
+     - 541.4
+     - 154.2
+     - 731.0
+     - 74.9
+   * - ``rst_n``
+     - 305.3
+     - 76.0
+     - 406.2
+     - 33.9
+   * - ``axi_rst_n``
+     - 487.7
+     - 131.4
+     - 677.8
+     - 20.6
+   * - ``scan_in``
+     - 236.4
+     - 59.1
+     - 378.4
+     - 27.8
+   * - ``scan_out``
+     - 294.6
+     - 70.3
+     - 425.7
+     - 18.1
+
+Sign-off gives an output no credit for the clock path that its reference
+register shares with the register that launches it, so the whole window of the
+``axi_clk`` source latency counts against the hold of the AXI outputs. The
+least output hold at FF at sign-off is therefore 23.5 ps (``s_axi_rdata[9]``)
+against the 74.9 ps of the table, and the top should count on the smaller
+figure.
+
+The timing views are written from constraints without the driving cells, with
+one corner loaded in each session. They rest on the typical timing view of the
+SRAM and are estimates. The hand-off view check (``make check-views``) holds
+every arc of both views to the timing of the block itself at the ports within
+5 ps. On the run ``closure`` every arc at FF agrees within 2.5 ps, and every
+arc at SS but one within 5 ps. The SS view's hold arc for a falling
+``dr_ready`` against ``clk`` is 213.5 ps, 5.5 ps above the 208.0 ps of the
+layout, so the view asks more hold of the top than the block needs. The cause
+of this difference was not found. Seven ports have no arc in the views or on
+the layout. These are the unread address bits ``s_axi_araddr[1:0]`` and
+``s_axi_awaddr[1:0]``, the constant response bits ``s_axi_bresp[0]`` and
+``s_axi_rresp[0]``, and ``scan_en``, which the functional constraints hold by
+case analysis.
 
 Through bus
 -----------
 
 The precoder's antenna-sample bus (512 data bits and 8 control bits) enters at
 the south edge and leaves at the north edge exactly two ``clk`` cycles later,
-unchanged. Each north pin lies straight above its south pin. The bus has no
-reset, so its output is unknown until two clock edges after the clock starts.
-Its control bits are not decoded. The input budget is 510 ps and the output
-budget 470 ps, both from the mean clock arrival.
+unchanged. Its control bits are not decoded. Each ``thru_out`` pin lies at the
+x of its ``thru_in`` pin. The largest offset measured over the 520 bits is
+0.000 um (run ``closure``), so copies stacked from south to north join bit for
+bit with straight wires, and the precoder's and the fronthaul block's pins line
+up on the same x. The bus has no reset and passes data during both resets. Its
+output is unknown until two clock edges after the clock starts.
 
 Resets
 ------
 
-Both resets are synchronous, active low, and must be held for at least two
-cycles of their own clock. The top may release them in any order.
+Both resets are synchronous, active low, and registered once at their own
+clock. Each therefore takes effect one cycle after its pin is sampled low and
+ends at the edge that samples its pin high. An element or an AXI transfer
+accepted in the cycle in which the pin is sampled low is lost. The top may
+assert and release the resets in any order.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - outputs during the reset
+     - outputs after the reset
+   * - ``rst_n``
+     - 2 ``clk`` cycles (1,882 ps)
+     - ``eq_ready`` low, ``dr_valid`` and the tags ``dr_symbol``,
+       ``dr_slot_start``, ``dr_last``, ``dr_ptrs`` and ``dr_subcarrier`` 0,
+       ``dr_data`` undefined. The AXI outputs are not affected.
+     - ``eq_ready`` may rise in the first cycle. ``dr_valid`` stays low until
+       the first element leaves, and input is dropped until an element with
+       ``eq_slot_start``.
+   * - ``axi_rst_n``
+     - 2 ``axi_clk`` cycles (3,764 ps)
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_arready`` and ``s_axi_rvalid`` low, ``s_axi_bresp`` and
+       ``s_axi_rresp`` OKAY, ``s_axi_rdata`` holds its last value. The core
+       outputs are not affected.
+     - The readies may rise in the first ``axi_clk`` cycle. The staged and
+       committed registers hold their reset values.
+
+``dr_data`` is unknown until the first element leaves and ``s_axi_rdata``
+until the first read. Both are qualified by their valid. In the netlist each
+``scan_out`` carries the output of the last flip-flop of its chain, also in the
+functional mode, where the RTL ties it to 0.
 
 Power
 -----
 
-The supplies ``VDD`` and ``VSS`` are reached on the M9 straps, which are the
-block's power pins. Signals use M2 to M7, and M8 and M9 carry power only. The
-static drop limit of 3% per rail is the block's share. The top's own drop
-comes on top of it, so the top must budget the rest of its limit for its grid.
+The supplies ``VDD`` and ``VSS`` reach the block only through its M9 straps,
+which are its power pins. The LEF blocks M9 everywhere else over the die, so
+the grid of the top must land on these straps, from the layer above or with
+M9 straps of its own on the same x. Signals use M2 to M7, and M8 and M9 carry
+power only.
+
+.. list-table:: Power pins (run ``closure``)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first centre x (um)
+     - pitch (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 12
+     - 1.600
+     - 8.680
+     - 20.000
+     - 1.071 to 244.359
+   * - ``VSS``
+     - M9
+     - 12
+     - 1.600
+     - 5.080
+     - 20.000
+     - 1.071 to 244.359
+
+The M8 straps below them have the same width and pitch and run east to west,
+``VDD`` from y 8.680 um and ``VSS`` from y 5.080 um. The die is 12.2688
+pitches wide, so copies placed side by side at the die width shift the strap
+pattern by 5.376 um from one copy to the next. At a placement pitch that is a
+multiple of 20 um the copies share one pattern.
+
+.. list-table:: Power on the workload (sign-off run of record)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power, typical corner, 58.4 us workload
+     - 86.3 mW
+   * - SRAMs, counted at 5 mW each while accessed
+     - 64.4 mW
+   * - clock tree
+     - 3.6 mW
+   * - leakage
+     - 1.1 mW
+   * - static drop, worse rail (``VDD``)
+     - 1.10% (7.72 mV of 700 mV)
+   * - share of the specification's 3% limit
+     - 37%
+   * - mean supply current
+     - 123 mA
+
+The grid of the top must supply 123 mA to each copy, about 0.99 A for eight,
+on the M9 straps. The drops of the levels add, so the drop of that grid at the
+straps of a copy and the 1.10% inside it must stay within the limit of the chip
+together. With a limit of 3% per rail for the chip, the grid of the top may
+drop 1.90% (13.3 mV) at the straps.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``SDFH``) on one of 16 chains, and every
+clock gate opens with ``scan_en``. In shift mode ``scan_en`` is 1 and both
+clocks run at 100 MHz, and the shift constraints give every scan port 4,000 ps
+in and out of the 10 ns period. Chain 15 holds the ``axi_clk`` flip-flops and
+chains 0 to 14 the ``clk`` flip-flops, so no chain mixes clocks. Every chain
+starts and ends in the west strip, with its first and last flip-flop between
+x 1.2 and 15.4 um.
+
+The ``SDFH`` has only an inverted output, so every stage inverts. The repairs
+put inverters into some hops, but always an even number into one hop. The
+flip-flop at place k of a chain, counted from 0 at ``scan_in``, therefore holds
+the bit shifted in inverted k times, and a chain of odd length gives its bits
+out inverted.
+
+.. list-table:: Scan chains (run ``closure``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - inverters in the hops
+     - from ``scan_in`` to ``scan_out``
+   * - 0
+     - ``clk``
+     - 829
+     - 0
+     - inverted
+   * - 1
+     - ``clk``
+     - 830
+     - 2
+     - not inverted
+   * - 2
+     - ``clk``
+     - 830
+     - 16
+     - not inverted
+   * - 3
+     - ``clk``
+     - 830
+     - 6
+     - not inverted
+   * - 4
+     - ``clk``
+     - 830
+     - 2
+     - not inverted
+   * - 5
+     - ``clk``
+     - 830
+     - 8
+     - not inverted
+   * - 6
+     - ``clk``
+     - 830
+     - 2
+     - not inverted
+   * - 7
+     - ``clk``
+     - 830
+     - 14
+     - not inverted
+   * - 8
+     - ``clk``
+     - 830
+     - 6
+     - not inverted
+   * - 9
+     - ``clk``
+     - 830
+     - 8
+     - not inverted
+   * - 10
+     - ``clk``
+     - 830
+     - 18
+     - not inverted
+   * - 11
+     - ``clk``
+     - 830
+     - 2
+     - not inverted
+   * - 12
+     - ``clk``
+     - 830
+     - 2
+     - not inverted
+   * - 13
+     - ``clk``
+     - 830
+     - 0
+     - not inverted
+   * - 14
+     - ``clk``
+     - 830
+     - 4
+     - not inverted
+   * - 15
+     - ``axi_clk``
+     - 448
+     - 0
+     - not inverted
+
+The scan stitch writes the chains in their stitched order to
+``scan_chains.txt``. Once the clock trees are built, each chain is ordered
+again so that neighbours share a leaf of the tree (Shawville-CPE floorplan and
+clocking, Scan), and the final order is written to ``scan_order.txt``. Both
+files are in the base results folder of the flow
+(``build/flow/results/asap7/shawville_cpe/base/``), and the later stages keep
+the final order. ``scan_order.txt`` is the chain order file of the hand-off,
+which ``make handoff`` copies to
+``build/handoff/shawville_cpe_scan_order.txt``. It has one line for each
+flip-flop, with the chain number and the instance name, in shift order from
+``scan_in``. The integration figures follow every hop of every chain in the
+final database and found that order on the run ``closure``.
+
+``scan_en`` is held by case analysis in both sign-off modes, at 0 in the
+functional mode and at 1 in shift, so sign-off does not time its changes. The
+layout constraints leave it free on ``clk`` with a budget of 380 ps, and with
+them the run ``closure`` gives the ``scan_en`` paths 71.8 ps of setup and
+51.9 ps of hold at SS, and 251.1 ps and 32.3 ps at FF. As far as the router's
+timer shows, ``scan_en`` can therefore change within 380 ps of the reference
+instant at the functional clock.
+
+Margins
+-------
+
+.. list-table:: Worst slack in ps (run ``closure``, and sign-off run of record)
+   :header-rows: 1
+
+   * - mode, corner
+     - ``clk`` setup
+     - ``clk`` hold
+     - ``axi_clk`` setup
+     - ``axi_clk`` hold
+     - sign-off setup
+     - sign-off hold
+   * - functional, SS
+     - 14.9
+     - 39.6
+     - 420.9
+     - 40.6
+     - 27.8
+     - 39.2
+   * - functional, FF
+     - 254.4
+     - 13.1
+     - 648.2
+     - 14.4
+     - 259.6
+     - 12.7
+   * - shift, SS
+     - 5,511.1
+     - 39.6
+     - 5,483.2
+     - 40.6
+     - 5,486.8
+     - 39.2
+   * - shift, FF
+     - 5,714.8
+     - 13.1
+     - 5,708.4
+     - 14.4
+     - 5,708.7
+     - 12.7
+
+The sign-off columns are the worst over both clocks. No endpoint fails in
+either run.
+
+The least hold at FF is on a shift path, from the output of a flip-flop to the
+``SI`` pin of the next. At sign-off it has 12.7 ps in both modes, from
+``u_derotator.round_tags[3]`` to ``u_derotator.saturate_tags[9]``. Flat timing
+of the block inside its top reads hold some 4 to 6 ps worse than the block
+alone, so the block is closed with at least 10 ps of hold at sign-off, and the
+ECO stage buffers every end with less than 12 ps of hold by the router's
+timer. On the run ``closure`` no endpoint of either clock has less than 10 ps
+of hold by the router's timer in any of the six sessions, so none has less
+than 6 ps either. A flat run should therefore leave every path at least 6 ps
+of hold, which a flat run at FF in both modes must check.
+
+Estimates and what was not run
+------------------------------
+
+The SRAM has a typical timing view only, which is used at SS and at FF with a
+derate of 10% on its own delays. Every figure of a path into or out of an SRAM
+is therefore an estimate, and so are the power and the drop, which count each
+SRAM at 5 mW while it is accessed.
+
+These were not run:
+
+* flat timing of a copy inside a top, since no top exists yet,
+* the typical corner in the integration figures, which cover SS and FF only,
+* any timing of ``scan_en`` changes in the sign-off modes, and any at-speed
+  capture, for which no constraints exist,
+* dynamic drop and current density at the power pins.
