@@ -371,8 +371,10 @@ The second picture colours each cell by unit. Registers, clock gates and
 SRAMs keep their hierarchical names after synthesis. Every other cell takes
 the unit that most of its assigned neighbours have, in waves outward from the
 named cells over nets of up to 24 pins, since wider nets (clock roots,
-resets, ``scan_en``) would pull cells towards the largest unit. It is drawn
-by ``make picture-placement`` with ``flow/placement_image.tcl``.
+resets, ``scan_en``) would pull cells towards the largest unit. On the
+closure run 13,065 of the 63,196 cells are named, 50,097 take their unit from
+their nets in 14 waves, and 34 (0.05%) keep none. It is drawn by ``make
+picture-placement`` with ``flow/placement_image.tcl``.
 
 Hand-off views
 --------------

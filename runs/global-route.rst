@@ -91,3 +91,25 @@ whose grid also changed in the strips) left 4::
 Detailed routing finished those nets with no violation, and the sign-off
 routing and DRC checks passed. The requirement of no overflow at global route
 is not met by these four tracks.
+
+The closure run (Shawville-CPE run records, closure), with its higher hold
+margin and the chains ordered by clock-tree leaf, left 7::
+
+  [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+
+Congestion map
+--------------
+
+.. image:: ../doc/congestion.png
+
+The map shows the global route of the closure run, read from the router's
+own database after global routing (``make picture-congestion``). Each gcell is
+coloured by its worst layer of M2 to M7, as the demand of the nets over the
+tracks that obstructions and the held-back share leave free. The free tracks
+come from a second route of the same database with every net skipped. The
+SRAMs are outlined, and the seven gcells over capacity are boxed with their
+layer: six on M6, three at the pin edge of ``u_bank1`` (x 94 to 95 um, y 36
+to 45 um), one at that of ``u_bank5`` (y 205 um) and two over the
+mid-channel (x 141 um), and one on M3 in the C-D channel (x 168 um, y 120 um).
+Each is one track over. The two vertical
+channels and the read-data band over columns B and C run at 80 to 100%.
