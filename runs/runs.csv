@@ -17,3 +17,6 @@ via-rows,GDS and ECO,4,65685,32412,6.3,0.0,4.2,3,0,runs/global-route.rst
 bus-buffers,GDS and ECO,4,65685,32423,5.7,0.0,3.6,3,0,runs/through-bus-buffers.rst
 tree-sizing,GDS and ECO and sign-off without drc,4,65900,32435,14.5,0.0,6.5,4,0,runs/layout-of-record.rst
 core-via-rows,GDS and ECO and full sign-off,4,66434,32467,29.6,0.0,5.6,4,0,runs/layout-of-record.rst
+reference-build,GDS and ECO,4,66434,32467,22.1,0.0,6.4,4,0,runs/closure.rst
+leaf-order,GDS and ECO and sign-off of slack,4,63188,32276,27.8,0.0,12.7,7,,runs/closure.rst
+closure,clean make signoff with the release bars,4,63188,32276,27.8,0.0,12.7,7,0,runs/closure.rst

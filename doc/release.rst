@@ -1,0 +1,71 @@
+Shawville-CPE release 1.0
+=========================
+
+Release 1.0 is the hard macro of the layout of record ``closure``: 245.376 by
+245.430 um, eight 256x256 SRAMs, 63,188 placed cells, closed at 941 ps at SS
+in the functional and the shift mode. Its layout is rebuilt from the committed
+files by ``make signoff``, which gave SIGNOFF PASS with the release bars and
+passed every check of the project on a clean checkout (Shawville-CPE run
+records, closure). The commit of the release and the run that signed it off
+are named in the README.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the layout of record into
+``build/handoff/`` after ``make signoff`` has built that layout, and from
+nothing else. No view is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``shawville_cpe.gds``
+     - layout, the SRAMs as references to the kit's cells
+   * - ``shawville_cpe.lef``
+     - abstract: outline, pins, M9 supply straps, obstructions
+   * - ``shawville_cpe_ss.lib``, ``shawville_cpe_ff.lib``
+     - timing views at SS and FF, written one corner a session from the
+       functional constraints without input drivers (estimates, see below)
+   * - ``shawville_cpe.v``
+     - final netlist without fill, tap and decap cells
+   * - ``shawville_cpe.spef``
+     - parasitics of the final layout
+   * - ``shawville_cpe_func.sdc``, ``shawville_cpe_shift.sdc``
+     - constraints of the functional and the shift mode
+   * - ``shawville_cpe_scan_order.txt``
+     - scan chain order, a line for each flip-flop: chain and instance, from
+       ``scan_in`` to ``scan_out``
+
+``make check-views`` then holds the views to the layout they came from: the
+LEF's size, pins and supply straps against the final DEF, each timing view's
+arcs at the ports against the block's own timing at that corner on its
+extracted layout within 5 ps, and the names of the constraints, the netlist
+and the SPEF against each other. ``make check-views-faults`` shows the check
+failing on damaged copies of the views. The top owner's notes are in the
+Shawville-CPE integration notes.
+
+Known limits
+------------
+
+* The SRAM has a typical timing view only, used at SS and at FF with a 10%
+  derate. Every figure of a path through an SRAM, and the timing views at the
+  SRAM ports of the block's logic, are estimates. The SRAMs' power comes from
+  the same view.
+* On the layout of record the view check passes every arc but one. The SS
+  view's hold arc for a falling ``dr_ready`` against ``clk`` is 213.5 ps,
+  5.5 ps above the block's own timing (208.0 ps). The view asks the top for
+  more hold than the block needs there. The cause in the view writer was not
+  found, so ``make check-views`` fails on this arc.
+* Hold at FF is +12.7 ps at sign-off in both modes. Flat timing at the top is
+  expected to read the block's hold 4 to 6 ps worse, which leaves about 6 ps.
+* The phase unit's result queue is never written in the bench, and whether an
+  input at the ports can write it is not proven (Shawville-CPE verification,
+  Coverage and mutants).
+* The sign-off DRC reads windows of the die. Five draws read 285 of its 625
+  windows. The flow's own deck was run over the whole GDS in tiles, which
+  finds only rules that stock blocks break too, but it cannot see the SRAMs,
+  whose GDS cells are empty.
+* Metal fill, antenna rules and a device-level LVS are outside what the kit
+  provides.

@@ -1,0 +1,400 @@
+Closure
+=======
+
+The layout of record ``core-via-rows`` passed sign-off but had been built
+stage by stage, with markers of DRC rules that stock blocks do not break left
+in the windows that its draw did not read, and 5.6 ps of hold at FF. The
+closure run ``closure`` (flow of commit ``886912c``) mends these in the flow
+and is rebuilt by one ``make signoff`` from a clean checkout. The RTL stays at
+``abb0b5f``.
+
+The committed flow was first rebuilt as it stood (``reference-build``, commit
+``f47ea5d``). It gave the area, cell count and ECO buffers of
+``core-via-rows`` again, and served as the start for each fix below.
+
+DRC beyond the stock rules
+--------------------------
+
+Sign-off's DRC on ``tree-sizing`` had found markers of eight rules that stock
+blocks do not break. The flow's deck was run over the whole GDS of
+``reference-build`` and of ``closure`` in tiles of 25 um with a border of
+1.5 um (``flow/drc_tiles.py``), since one run over the die had read only a
+fifth of the deck's rules after 18 minutes. Both found markers of stock rules alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``reference-build``
+     - ``closure``
+   * - M4.S.5
+     - 3,410
+     - 3,430
+   * - M5.S.5
+     - 921
+     - 889
+   * - GATE.S.1
+     - 121
+     - 176
+   * - M4.S.3
+     - 81
+     - 75
+   * - M4.S.4
+     - 17
+     - 23
+
+Rules broken inside the kit's own cells (LIG.S.4-5 and M1.S.2 in ``SDFH``,
+V0.S.1, LIG.LISD.S.7, GATE.ACTIVE.S.4, and the via arrays' AUX.2 rules) are
+found once a cell, whatever its instances, and are all of the stock list.
+The SRAM's cell is empty in the GDS, so the flow's deck cannot see the SRAM's
+pins and obstructions, which sign-off places from the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule on ``tree-sizing``
+     - markers
+     - cause
+     - outcome
+   * - M4.S.2, line-end spacing of M4 (40 nm)
+     - 632
+     - the router ends each M4 wire on an SRAM pin at the pin's inner edge;
+       the 24 nm pin is followed 24 nm further in by the macro's own M4
+     - fixed: the ECO stage moves the end point of each of the 4,184 such
+       wires so that it overlaps the pin by 6 nm and stands 42 nm off the
+       macro's metal (``flow/sram_pin_ends.tcl``)
+   * - M6.W.2, largest width of M6
+     - 283
+     - pads of the grid's stacks from M5 to M8 in the strips
+     - fixed on ``core-via-rows`` (four rows of cuts)
+   * - GCUT.AUX.1, M4.W.5, V1.M2.EN.2, M5.W.5, M2.A.1, M3.A.1
+     - 228, 28, 15, 4, 3, 2
+     - not found; they stood in the channels beside decap cells, at the east
+       edge and as single router shapes of that layout
+     - absent from the whole die of ``reference-build`` and ``closure`` by
+       the flow's deck, and from every window of the five sign-off draws
+       below
+
+The markers of M4.S.2 sat at the pin edges of all four SRAM columns (x 74.5,
+94.6, 161.0 and 181.1 um), between the wire's end and the obstruction, for
+instance at (181.070 to 181.094, 103.296 to 103.320) on a pin of
+``u_bank3``. The router's wire there ran from the via at x 180.945 to the
+pin's centre with the usual extension of half its width. The rebuilt wires
+differ from the routed ones in their end points alone (4,184 of the DEF's
+path lines), and routing, LVS and sign-off's DRC pass on them.
+
+Windows read by sign-off
+------------------------
+
+Sign-off's DRC reads 125 of the die's 625 windows of 9.8 um in a draw. On the
+layout of ``closure`` it was run five times: the whole run with the default
+draw, and ``--only drc`` with ``--seed`` 2, 3, 4 and 5.
+``flow/drc_windows.py`` places each window file of a run on the die's grid.
+
+Each draw read 125 windows and found markers of stock rules alone, so the
+drc check passed in all five, with no rule beyond the stock list. The draws
+favour windows with more shapes, and together they read 285 of the 625
+windows. They read the windows on the pin edges of columns B and C (grid
+columns 9 and 16) in 19 and 18 of the SRAM field's 19 rows, and those of
+columns A and D (grid columns 7 and 18) in 9 and 11, with no M4.S.2 marker.
+The map shows the windows read (``#``), north at the top::
+
+  ...#.#..##..#.###.#.##...
+  #.......########.........
+  .......##########........
+  ..##.#..####..#.###......
+  ####...#.##...#.###....#.
+  ####.#.###......##...####
+  ####...###......###...###
+  ####....##......##....###
+  ..##....###...#.###..####
+  ####....##......##....##.
+  ####..####......###...###
+  ###....#.#..##..##....###
+  ###.#####################
+  ####...###....#.###...###
+  ###..#..##..#...###...##.
+  ####...###......###..####
+  ######.####.....###..####
+  ####....##......###...###
+  ###......#......##....###
+  .#.......#.....#.#....###
+  ...#.....#......##.....##
+  .........#.####.##.......
+  .........#...#...........
+  .........#.#.......#...#.
+  #.#.########.#..####.#..#
+
+Markers by rule and draw (the default draw is that of the recording run, which
+the clean run repeated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - default
+     - seed 2
+     - seed 3
+     - seed 4
+     - seed 5
+   * - GATE.ACTIVE.S.4
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+   * - GATE.S.1
+     - 55
+     - 33
+     - 44
+     - 55
+     - 33
+   * - LIG.LISD.S.7
+     - 62
+     - 70
+     - 48
+     - 12
+     - 76
+   * - LIG.S.4-5
+     - 5,288
+     - 6,222
+     - 6,073
+     - 5,952
+     - 5,771
+   * - M1.S.2
+     - 5,650
+     - 6,625
+     - 6,428
+     - 6,325
+     - 6,126
+   * - M4.S.3
+     - 28
+     - 28
+     - 27
+     - 32
+     - 29
+   * - M4.S.4
+     - 10
+     - 8
+     - 5
+     - 12
+     - 9
+   * - M4.S.5
+     - 1,914
+     - 1,838
+     - 1,868
+     - 1,899
+     - 1,954
+   * - M5.S.5
+     - 499
+     - 439
+     - 488
+     - 520
+     - 470
+   * - V0.S.1
+     - 68
+     - 107
+     - 85
+     - 71
+     - 98
+   * - V2.M3.AUX.2
+     - 6,589
+     - 6,722
+     - 7,004
+     - 6,507
+     - 6,598
+   * - V4.M5.AUX.2
+     - 14,364
+     - 14,590
+     - 15,148
+     - 14,346
+     - 14,464
+   * - V5.M6.AUX.2
+     - 10,980
+     - 10,846
+     - 10,863
+     - 11,557
+     - 10,818
+   * - V7.M8.AUX.2
+     - 918
+     - 955
+     - 993
+     - 905
+     - 939
+   * - all, every rule of the stock list
+     - 46,425
+     - 48,484
+     - 49,075
+     - 48,193
+     - 47,385
+
+
+Hold margin and hold buffers
+----------------------------
+
+Sign-off read 5.6 ps of hold at FF on ``core-via-rows``, and flat timing of a
+block in its top reads hold 4 to 6 ps worse. The hold margin of the repair
+after the clock tree rose from 5 to 15 ps, and the ECO stage now repairs every
+end under 12 ps, not under 0, at both corners on the extracted layout.
+
+The 8,463 hold buffers of ``reference-build`` were counted by the end they
+feed (``flow/report_hold_buffers.tcl``). Shift paths into ``SI`` took more
+than half. The chains had been stitched by place before the tree existed, so
+that neighbours often sat on different leaves. Once the tree is built, each
+chain now keeps its flip-flops and ends and is ordered leaf by leaf along its
+loop (``flow/scan_reorder.tcl``). Chains 0 to 14 change leaf 48 to 115 times
+over 829 or 830 flip-flops, and chain 15 35 times over 448. A shift path
+within one leaf needs no buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold buffers by class
+     - ``reference-build``
+     - ``closure``
+   * - scan shift into ``SI``
+     - 4,484 (53.0%)
+     - 1,514 (24.0%)
+   * - input port to flip-flop
+     - 2,497 (29.5%)
+     - 2,860 (45.3%)
+   * - flip-flop to flip-flop
+     - 1,116 (13.2%)
+     - 1,507 (23.9%)
+   * - into an SRAM
+     - 210 (2.5%)
+     - 259 (4.1%)
+   * - to an output port
+     - 150 (1.8%)
+     - 164 (2.6%)
+   * - shared by shift and function
+     - 6
+     - 4
+   * - all
+     - 8,463
+     - 6,308
+
+The chains keep their 16 ends by the west pins and their balance (829 to 830
+flip-flops, chain 15 448 on ``axi_clk``), and the scan flush check shifts all
+16 through the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``core-via-rows``
+     - ``closure``
+   * - hold at FF, sign-off, both modes
+     - +5.6 ps
+     - +12.7 ps
+   * - hold at SS, sign-off
+     - +26.3 ps
+     - +39.2 ps
+   * - setup at SS, sign-off
+     - +29.6 ps
+     - +27.8 ps
+   * - placed cells
+     - 66,434
+     - 63,188
+   * - cell area, sign-off
+     - 9,904.1 um2
+     - 9,712.9 um2
+   * - global route, gcell edges over capacity
+     - 4 (4 tracks)
+     - 7 (7 tracks, all with free tracks)
+   * - detailed route violations
+     - 0
+     - 0
+   * - ECO stage, hold buffers added
+     - 142
+     - 154
+
+The higher margin cost 1.8 ps of setup and three more gcell edges at global
+route, and the new order more than paid for its buffers.
+
+Stages redone by content
+------------------------
+
+``flow/flow.mk`` judged a stage stale when a hook was newer than its
+database. Each stage now keeps the hash of its hooks and settings beside its
+database (``*.inputs``), synthesis and the ECO stage follow stamps of their
+inputs' content, and the hooks that the flow's own make lists as
+prerequisites (macro placement, grid, global route layers) are read from
+copies that take a new date only when their content changes. With a built
+layout, touching every tracked file and running ``make eco`` again took 16 s
+and redid no stage; before, it redid every stage from the floorplan.
+
+Clean run
+---------
+
+A clean clone of commit ``886912c``, with ``build/`` a new empty folder, ran
+``make signoff SIGNOFF_FLAGS=--release`` in one go (flow at 8 threads,
+sign-off with ``-j 4``, 44 minutes). The flow rebuilt every stage from
+synthesis to the ECO stage and GDS, and its final DEF has the SHA-256 of the
+DEF that the recording run had read (``7e4369e2...``), so the layout is the
+one whose figures stand in ``runs/signoff.csv``. Sign-off then ended::
+
+  PASS  slack        36 of 36 items passed, 418 s
+  PASS  drc          3 of 3 items passed, 2403 s
+  PASS  record       18 of 18 items passed, 0 s
+  figures: ... cell_area_um2=9712.9 wire_length_um=7.0844e+05 power_mw=86.345 period_ns=0.941 setup_slack_ns=0.027754 hold_slack_ns=0.012734 ...
+  SIGNOFF PASS shawville_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the own checks that ``make signoff`` runs after it::
+
+  CHECK floorplan PASS utilization 52.14%, aspect 1.0002, 8 SRAMs, 16 chains of 829 to 830 flip-flops
+  CHECK through_bus PASS 520 of 520 bits pass through two flip-flops with buffers only
+  CHECK slvt_share PASS 0.00% SLVT of 63188 cells
+  CHECK port_skew PASS SS clk 17.8 ps over 1482, axi_clk 4.0 ps over 96; FF clk 13.0 ps over 1482, axi_clk 2.4 ps over 96
+  CHECK acc_loop_slack PASS SS setup +44.3 ps, hold +41.8 ps; FF setup +448.3 ps, hold +14.2 ps
+  CHECK clock_slew PASS SS/func worst 55.5 ps at clkbuf_leaf_5__014503_/A over 15399 pins, limit 60.0 ps; ...
+  CHECK scan_flush PASS chains 16 chains of 448 to 830 flip-flops; simulation 16 chains shifted, 1536 bits compared
+  CHECK fourstate PASS 12 controls known for 389 cycles from reset
+
+The recording run (``--record``, on the same layout built in the working
+checkout) had given SIGNOFF PASS with the record check not applicable, and
+wrote ``runs/signoff.csv`` at ``886912c``. Slacks of sign-off on the layout, in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+     - output hold
+   * - func, SS
+     - +27.8
+     - +39.2
+     - +100.5
+   * - func, FF
+     - +259.6
+     - +12.7
+     - +23.5
+   * - shift, SS
+     - +5,486.8
+     - +39.2
+     - +100.5
+   * - shift, FF
+     - +5,708.7
+     - +12.7
+     - +23.5
+
+``make handoff`` then built the views from that layout, and ``make
+check-views`` passed the LEF, the names and every timing arc but the one
+listed below.
+
+In ``runs/runs.csv`` the row ``reference-build`` gives the flow's own timing
+of the extracted layout, which equals that of ``core-via-rows``; the other
+rows give sign-off's.
+
+Not run or not met
+------------------
+
+* The hand-off view check fails on one arc of 5,828: the SS view's hold arc
+  for a falling ``dr_ready`` is 5.5 ps above the block's own timing. Its
+  cause in the view writer was not found.
+* The unbounded proof that the phase unit's result queue is never written was
+  undecided (Shawville-CPE verification, Coverage and mutants).
+* The flow's deck cannot check the SRAMs' pins, whose GDS cell is empty; only
+  sign-off's windows, which place them from the LEF, do.
