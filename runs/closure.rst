@@ -382,7 +382,13 @@ ps:
 
 ``make handoff`` then built the views from that layout, and ``make
 check-views`` passed the LEF, the names and every timing arc but the one
-listed below.
+listed below. The equivalence check proved the routed netlist of the layout
+equal to the RTL with ``scan_en`` at 0 (log excerpt with the tool notes,
+tools/logs).
+
+The hand-off view check's miss stands in ``signoff/pending`` as the
+project's own row ``views``. ``signoff run --release`` on the same layout with
+that row gave SIGNOFF PASS again (29 passed, 5 not applicable).
 
 In ``runs/runs.csv`` the row ``reference-build`` gives the flow's own timing
 of the extracted layout, which equals that of ``core-via-rows``; the other

@@ -10,65 +10,91 @@ after derotating it by its port's phase. The downlink precoder's 520-bit
 antenna-sample bus crosses the block from south to north through two register
 stages. Configuration and status sit behind AXI4-Lite.
 
-![Routed layout: the SRAM field in two rows of four, with the through bus crossing it](doc/layout.png)
+<img src="doc/layout.png" width="520" alt="Layout of record: eight SRAMs in two rows of four, the strips and channels, and both through-bus stages in their bands along the south and north edges">
 
-The picture shows the routed layout of record (run `core-via-rows`), drawn by
-`make picture` (`flow/layout_image.tcl`).
+The picture shows the layout of record (run `closure`) without its wires,
+drawn by `make picture`. `doc/floorplan.rst` also shows its placement by unit,
+and `runs/global-route.rst` its congestion map.
 
-## Status
+## Release 1.0
 
-The sign-off command gives **SIGNOFF PASS** on the routed layout of record
-(run `core-via-rows`, record `runs/signoff-final.rst`): 29 checks passed and 5
-were not applicable. All eight of the project's own checks pass on the same
-layout. Both runs read the layout that the flow had built step by step. `make
-signoff` has not yet been run from a clean checkout in one go, and the
-design counts as signed off only once that run passes too. One flow script
-changed after the layout was built (the scan stitch now connects the supplies
-of its port buffers, which later stages did before). A rebuild therefore
-redoes placement, and that rebuild has not been run. No item stands in
-`signoff/pending`. The RTL is frozen at commit `abb0b5f`, with the outline
-given below and in the specification (RTL freeze and outline).
+This commit of main is release 1.0. Its layout and figures come from commit
+`886912c`, run `closure`. `make signoff SIGNOFF_FLAGS=--release`, run once
+from a clean checkout of that commit with `build/` empty, rebuilt synthesis,
+floorplan, placement, clock trees, routing, the ECO stage and GDS from the
+committed files, and gave **SIGNOFF PASS** under the release bars (29 checks
+passed, 5 not applicable), with all eight of the project's own checks passing.
+It took 44 minutes on this machine. The record check held the run to the
+figures in `runs/signoff.csv`. `signoff run signoff/shawville_cpe.toml
+--release` was run once more on the same layout with `signoff/pending` as
+committed here, holding only the project's own row `views`, and again gave
+SIGNOFF PASS. The record of the closure is `runs/closure.rst`.
+The RTL is frozen at commit `abb0b5f`, with the outline given below.
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| setup, `clk` | 941 ps at SS, 30 ps uncertainty, 5% OCV | +29.6 ps (func, SS) | `core-via-rows` |
-| setup, `axi_clk` | 1,882 ps, synchronous with `clk` | +436.7 ps (func, SS) | `core-via-rows` |
-| hold | 10 ps uncertainty, at SS and FF | +26.3 ps at SS, +5.6 ps at FF | `core-via-rows` |
-| accumulator loop | one cycle, no exception | +59.7 ps setup at SS, +14.8 ps hold at FF | `core-via-rows`, `acc_loop_slack` |
-| port-register skew | within 30 ps of the mean | 17.1 ps at SS, 12.3 ps at FF | `core-via-rows`, `port_skew` |
-| clock-pin slew | under 60 ps at SS | 56.5 ps at every tree pin, SS | `core-via-rows`, `clock_slew` |
-| SRAM clock lead (DR-10) | at least 45 ps at FF | 51.5 ps at FF, 88.7 ps at SS | `core-via-rows` |
-| IR drop | at most 3% per rail | 1.10% VDD, 1.11% VSS (typical, SRAMs at 5 mW) | `core-via-rows` |
-| DRC, LVS, routing | clean | pass (45,823 markers in rules that stock blocks break, 125 of 625 windows read); LVS pass; 0 router violations | `core-via-rows` |
-| cells | about 50,000 (ceiling 100,000) | 48,698 synthesized, 66,434 final | `synth-first`, `core-via-rows` |
-| starting utilization | 52% | 52.14% | `ci-place` |
-| outline, aspect | 1.0 to 1.25 | die 245.376 x 245.430 um, 1.0002 | `ci-place` |
-| SLVT share | at most 32% of cells | 0% | `core-via-rows`, `slvt_share` |
+| setup | 941 ps at SS, 30 ps uncertainty, 5% OCV | +27.8 ps (func, SS) | sign-off |
+| hold | 10 ps uncertainty, at SS and FF | +39.2 ps at SS, +12.7 ps at FF, both modes | sign-off |
+| output hold | at SS and FF | +23.5 ps at FF (`s_axi_rdata[9]`) | sign-off |
+| accumulator loop, on its own, no path exception | one cycle | setup +44.3 ps at SS, +448.3 ps at FF; hold +41.8 ps at SS, +14.2 ps at FF | `acc_loop_slack` |
+| port-register skew | within 30 ps of the mean | 17.8 ps at SS, 13.0 ps at FF (`clk`) | `port_skew` |
+| clock-pin slew | under 60 ps at SS | 55.5 ps, worst of 15,399 tree pins | `clock_slew` |
+| SRAM clock lead (DR-10) | at least 45 ps at FF | 50.5 ps at FF, 88.0 ps at SS | flow's final timing |
+| IR drop | at most 3% per rail | 1.10% VDD, 1.09% VSS | sign-off |
+| DRC, LVS, routing | clean | pass, no marker beyond the stock rules in 285 of 625 windows over five draws; LVS pass; 0 router violations | sign-off |
+| through bus | exactly 2 cycles, unchanged, no logic | every word of every bench run left exactly 2 cycles after it entered, unchanged; buffers only on 520 of 520 bits | bench, `through_bus` |
 | symbol throughput | at most 1,584 cycles a symbol | 792 cycles | bench `workload` |
-| PTRS latency | at most 52 cycles | 32 cycles (17 samples) | bench `workload` |
-| through bus | exactly 2 cycles, unchanged, no logic | 2 cycles on every word; buffers only on 520 of 520 bits | bench, `through_bus` |
-| scan | 16 chains, chain 15 on `axi_clk`, within 5% | 15 of 829 to 830, one of 448 on `axi_clk`; flush passes | `ci-place`, `scan_flush` |
-| power | no limit | 86.2 mW | `core-via-rows` |
+| PTRS latency | at most 52 cycles | 32 cycles | bench `workload` |
+| cells | about 50,000 (ceiling 100,000) | 48,835 synthesized, 63,188 placed | sign-off |
+| starting utilization | 52% | 52.14% | `floorplan` |
+| outline, aspect | die area of 60,222 to 60,223 um2; aspect 1.0 to 1.25 | 245.376 x 245.430 um, 1.0002 | sign-off, `floorplan` |
+| SLVT share | at most 32% of cells | 0% | `slvt_share` |
+| scan | 16 chains, chain 15 on `axi_clk`, within 5% | 15 chains of 829 to 830, one of 448 on `axi_clk`; flush passes | `floorplan`, `scan_flush` |
+| four-state | no control output unknown after reset | 12 controls known for 389 cycles | `fourstate` |
+| power | no limit | 86.3 mW on the workload | sign-off |
 
-Global routing of the layout of record left an overflow of 4 tracks on 4 gcell
-edges, which detailed routing cleared, and hold at FF keeps only 5.6 ps. Both
-are recorded in `runs/`. The timing views are estimates, since the SRAM has a
-typical view only.
+Every figure comes from the clean run at `886912c`: sign-off's report, the own
+checks that `make signoff` ran after it (named by their key), the bench of the
+sign-off run, and the flow's final timing of the same layout
+(`flow/report_final.tcl`).
 
-The figures come from commit `77f8a16` (layout of record) and the runs named,
-which are listed in `runs/runs.csv` with their records in `runs/`. The sign-off
-figures are recorded in `runs/signoff.csv`.
+What is closed: sign-off with the release bars, the eight own checks, hold of
+at least 10 ps at FF in both modes, the DRC classes beyond the stock rules
+that an earlier layout broke (`runs/closure.rst`), stages redone by content,
+and the hand-off views built by `make handoff`.
+
+What is open:
+
+- The hand-off view check (`make check-views`) fails on one arc of 5,828. The
+  SS timing view asks a falling `dr_ready` to hold 5.5 ps longer than the
+  block needs, against the check's 5 ps. It stands in `signoff/pending` as the
+  project's own row `views`. Its cause in the view writer was not found.
+- Global routing leaves 7 gcell edges one track over their adjusted capacity,
+  which detailed routing clears (`runs/global-route.rst`).
+- Whether an input at the ports can write the phase unit's result queue is
+  not proven. The formal job (`make prove`) was undecided (`doc/verification.rst`).
+- The timing views and every path through an SRAM are estimates, since the
+  SRAM has a typical view only.
+- Sign-off's DRC read 285 of the die's 625 windows over five draws. The
+  flow's deck over the whole GDS in tiles found only stock rules, but it cannot
+  see the SRAMs, whose GDS cell is empty.
+- Input ports now take the most hold buffers (2,860 of 6,308).
+
+The runs are listed in `runs/runs.csv`, each with its record in `runs/`. The
+release note, with the hand-off views and the known limits, is
+`doc/release.rst`, and the top owner's notes are `doc/integration.rst`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, units, floorplan, design review, integration notes |
+| `doc/` | specification, interface, units, floorplan, design review, verification, integration notes, release note, pictures |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | bit-exact reference model and its self-checks |
-| `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator |
+| `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator, bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout |
-| `flow/` | OpenROAD-flow-scripts settings and hooks |
+| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, reports and pictures |
+| `formal/` | the formal job on the phase unit's result queue |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -77,9 +103,10 @@ figures are recorded in `runs/signoff.csv`.
 ## Tools
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator and Python 3. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each one runs are
-listed in `tools/README.rst`.
+with the ASAP7 platform, OpenROAD and KLayout for the pictures, Yosys with SBY
+for the formal job, Verilator and Python 3. The synthesis, layout, simulation
+and equivalence tools, their versions and the step each one runs are listed in
+`tools/README.rst`.
 
 ## Commands
 
@@ -91,7 +118,20 @@ It runs the model's self-checks and
 `signoff run signoff/shawville_cpe.toml --only lock,design,bench,coverage,mutants`.
 `make ci` adds the planted faults of the own checks, the flow through global
 placement with its early sign-off and equivalence check, and the floorplan
-check. `make signoff` rebuilds the layout up to the ECO stage, runs the whole
-sign-off command and then the own checks, and fails if either fails.
-`make handoff` collects the GDS, LEF, Liberty at SS and FF, netlist, SPEF and
-SDC under `build/handoff/`.
+check.
+
+    make signoff
+    make handoff
+    make check-views
+
+`make signoff` rebuilds the layout up to the ECO stage, redoing only the
+stages whose inputs changed in content, runs the whole sign-off command and
+then the own checks, and fails if either fails. `SIGNOFF_FLAGS=--release`
+applies the release bars, and `SIGNOFF_FLAGS=--record` writes the run's figures
+to `runs/signoff.csv`. `make handoff` then builds the GDS, LEF, timing views at
+SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order under
+`build/handoff/`, and `make check-views` holds them to the layout they came
+from (`make check-views-faults` shows it failing on damaged views).
+`make picture picture-placement picture-congestion` draw the pictures in
+`doc/`, `make integration-figures` measures the integration notes' figures,
+and `make prove` and `make prove-fault` run the formal job.
