@@ -1,6 +1,9 @@
 Layout of record
 ================
 
+This record describes ``core-via-rows``, the layout of record until the
+closure run took its place (Shawville-CPE run records, closure).
+
 The layout of record is core-via-rows: the flow of ``make eco`` with the
 clock stage of the clock-tree record, the through-bus buffers, the ECO stage,
 and a grid whose stacks from M5 to M8 have four rows of cuts everywhere. It was
