@@ -144,6 +144,26 @@ check-views:
 	  $(foreach kind,v spef gds,--copy $(CHECK_VIEWS)/shawville_cpe.$(kind)=$(CHECK_VIEWS_RESULTS)/6_final.$(kind)))
 	@$(call check_verdict,views,$(foreach part,SS FF lef liberty names,$(CHECK_VIEWS_BUILD)/$(part).log))
 
+# probe of the one arc that the views check found apart: which cell arc on its worst path the view writer times
+# differently from the timer (scripts/view_arc_probe.tcl); a diagnosis, run after check-views, that judges nothing
+VIEW_PROBE_ARC ?= dr_ready fall hold
+.PHONY: probe-views
+probe-views:
+	@test -f $(CHECK_VIEWS_BUILD)/func.sdc || { echo "run make check-views first"; exit 1; }
+	@for corner in SS FF; do \
+	  rm -rf $(CHECK_VIEWS_BUILD)/probe-$$corner; \
+	  set -- $(VIEW_PROBE_ARC); \
+	  $(call check_session,$(CHECK_VIEWS_BUILD)/probe-$$corner.log, \
+	    FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_VIEWS_RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(CHECK_VIEWS_RESULTS)/6_final.spef CHECK_SDC=$(CHECK_VIEWS_BUILD)/func.sdc \
+	    CHECK_PORT=$$1 CHECK_EDGE=$$2 CHECK_KIND=$$3 CHECK_OUT=$(CHECK_VIEWS_BUILD)/probe-$$corner \
+	    CHECK_MEASURES=$(CHECK_VIEWS_BUILD)/probe-$$corner.txt, \
+	    scripts/view_arc_probe.tcl); \
+	  grep -q "^PART view_probe $$corner PASS" $(CHECK_VIEWS_BUILD)/probe-$$corner.log \
+	    || { tail -20 $(CHECK_VIEWS_BUILD)/probe-$$corner.log; exit 1; }; \
+	  $(CHECK_PYTHON) scripts/check_views.py probe $(CHECK_VIEWS_BUILD)/probe-$$corner.txt || exit 1; \
+	done
+
 .PHONY: check-views-faults
 check-views-faults:
 	@bash tests/run_check_faults.sh views
