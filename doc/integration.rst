@@ -343,8 +343,15 @@ every arc of both views to the timing of the block itself at the ports within
 5 ps. On the run ``closure`` every arc at FF agrees within 2.5 ps, and every
 arc at SS but one within 5 ps. The SS view's hold arc for a falling
 ``dr_ready`` against ``clk`` is 213.5 ps, 5.5 ps above the 208.0 ps of the
-layout, so the view asks more hold of the top than the block needs. The cause
-of this difference was not found. Seven ports have no arc in the views or on
+layout, so the view asks more hold of the top than the block needs. The probe
+of this arc (``make probe-views``) puts the whole difference on one cell of its
+path: the view writer times the falling arc from ``B1`` to ``Y`` of the AO32x1
+cell ``_069000_`` at about 28.4 ps, against the timer's 34.2 ps, and below what
+each of the cell's seven Liberty arcs from ``B1`` gives at that transition and
+load (34.3 to 47.9 ps). With the timer's delay assigned to that one arc, the
+view equals the layout's figure at both corners. The error is the view
+writer's, and it lies on the safe side for the top: 5.5 ps more hold at SS and
+2.5 ps at FF than the block needs. Seven ports have no arc in the views or on
 the layout. These are the unread address bits ``s_axi_araddr[1:0]`` and
 ``s_axi_awaddr[1:0]``, the constant response bits ``s_axi_bresp[0]`` and
 ``s_axi_rresp[0]``, and ``scan_en``, which the functional constraints hold by

@@ -56,8 +56,10 @@ Known limits
 * On the layout of record the view check passes every arc but one. The SS
   view's hold arc for a falling ``dr_ready`` against ``clk`` is 213.5 ps,
   5.5 ps above the block's own timing (208.0 ps). The view asks the top for
-  more hold than the block needs there. The cause in the view writer was not
-  found, so ``make check-views`` fails on this arc.
+  more hold than the block needs there, so ``make check-views`` fails on this
+  arc. ``make probe-views`` puts the whole gap on one cell arc of the path
+  (AO32x1, ``B1`` to ``Y`` falling), which the view writer times at about
+  28.4 ps against the timer's 34.2 ps.
 * Hold at FF is +12.7 ps at sign-off in both modes. Flat timing at the top is
   expected to read the block's hold 4 to 6 ps worse, which leaves about 6 ps.
 * The phase unit's result queue is never written in the bench, and whether an

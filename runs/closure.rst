@@ -398,9 +398,43 @@ Not run or not met
 ------------------
 
 * The hand-off view check fails on one arc of 5,828: the SS view's hold arc
-  for a falling ``dr_ready`` is 5.5 ps above the block's own timing. Its
-  cause in the view writer was not found.
+  for a falling ``dr_ready`` is 5.5 ps above the block's own timing. The
+  probe below puts the gap on one cell arc that the view writer times apart
+  from the timer.
 * The unbounded proof that the phase unit's result queue is never written was
   undecided (Shawville-CPE verification, Coverage and mutants).
 * The flow's deck cannot check the SRAMs' pins, whose GDS cell is empty; only
   sign-off's windows, which place them from the LEF, do.
+
+Probe of the view arc
+---------------------
+
+``make probe-views`` was run on this layout after ``make check-views``, at
+commit 80ff374 with the probe scripts of the commit that follows it. With the
+derates removed, it writes the view for a falling ``dr_ready`` as it is and
+again after each cell arc of the worst hold path, from the port on, is
+assigned the timer's own delay. The worst path ends at
+``u_derotator.u_output_queue.head[1]$_DFFE_PP_/D`` at both corners::
+
+  SS: timer (no derate): 185.90 ps
+  view                ps       gap  cell arcs given the timer's delay, from the port on
+  none.lib        191.71     +5.81
+  upto1.lib       191.71     +5.81  input42/A>input42/Y:fall:...BUFx3_ASAP7_75t_R:25.257
+  upto2.lib       191.71     +5.81  _055671_/A>_055671_/Y:fall:...OR2x2_ASAP7_75t_L:30.424
+  upto3.lib       191.71     +5.81  _055675_/B>_055675_/Y:fall:...AND2x2_ASAP7_75t_R:39.953
+  upto4.lib       185.90     +0.00  _069000_/B1>_069000_/Y:fall:...AO32x1_ASAP7_75t_R:34.232
+  FF: timer (no derate): 131.32 ps
+  none.lib        133.93     +2.61
+  upto3.lib       133.93     +2.61  _055675_/B>_055675_/Y:fall:...AND2x2_ASAP7_75t_R:19.777
+  upto4.lib       131.32     +0.00  _069000_/B1>_069000_/Y:fall:...AO32x1_ASAP7_75t_R:16.225
+
+The whole gap lies in the falling arc from ``B1`` to ``Y`` of ``_069000_``.
+The view writer gives it about 28.4 ps at SS where the timer gives 34.2 ps.
+Read at that input transition (27.0 ps) and load (0.65 fF), the cell's
+Liberty arcs from ``B1`` to a falling ``Y`` give 34.3 ps (``!A1 !A2 !A3 B2``)
+to 47.9 ps, so no arc of the cell is as fast as the view writer's figure. The
+same session without parasitics shows the same 5.5 ps gap on this path, so the
+wire model is not its cause. Assigning the timer's delay to that one arc in
+the hand-off session would pass the check, but it would also fix the arc's
+delay against the port transitions that the view's table sweeps, so the
+hand-off views are written as before and the miss stays listed.

@@ -952,6 +952,50 @@ def check_names(arguments):
     return part.end("%d nets, %d with parasitics; %s" % (len(nets), len(set(nets) & set(spef)), "; ".join(figures)))
 
 
+# probe of one constraint arc (scripts/view_arc_probe.tcl): the view's value as each cell arc of the worst path is
+# given the timer's delay; it diagnoses and judges nothing
+
+def probe_arc(arguments):
+    manifest = {"views": []}
+    complete = False
+    with open(arguments.manifest, encoding="utf-8") as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] in ("corner", "endpoint", "timer") and len(fields) == 2:
+                manifest[fields[0]] = fields[1]
+            elif fields[0] == "arc" and len(fields) == 5:
+                manifest["arc"] = tuple(fields[1:])
+            elif fields[0] == "slews" and len(fields) == 3:
+                manifest["slews"] = (float(fields[1]), float(fields[2]))
+            elif fields[0] == "view" and len(fields) == 3:
+                manifest["views"].append((fields[1], fields[2]))
+            elif fields[0] == "end" and len(fields) == 1:
+                complete = True
+            else:
+                raise ValueError("%s:%d: unread line '%s'" % (arguments.manifest, number, line.strip()))
+    if not complete or "arc" not in manifest or "timer" not in manifest or not manifest["views"]:
+        raise ValueError("%s is incomplete" % arguments.manifest)
+    port, clock, kind, edge = manifest["arc"]
+    timer = float(manifest["timer"])
+    data_slew, clock_slew = manifest["slews"]
+    conditions = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
+    print("%s: %s %s %s against %s, worst path to %s" % (manifest.get("corner"), port, kind, edge, clock,
+                                                      manifest.get("endpoint")))
+    print("timer (no derate): %.2f ps" % timer)
+    print("%-12s %9s %9s  %s" % ("view", "ps", "gap", "cell arcs given the timer's delay, from the port on"))
+    for label, path in manifest["views"]:
+        view = read_view(path)
+        tables = view["constraints"].get((port, clock, kind, edge))
+        if not tables:
+            raise ValueError("%s has no %s %s arc of %s" % (path, kind, edge, port))
+        value = max(table.lookup(conditions) for table in tables)
+        name = os.path.basename(path)
+        print("%-12s %9.2f %+9.2f  %s" % (name, value, value - timer, "" if label in ("none",) else label))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -965,8 +1009,10 @@ def main():
     names.add_argument("--spef", required=True)
     names.add_argument("--sdc", action="append", required=True)
     names.add_argument("--copy", action="append", metavar="VIEW=FINAL")
+    probe = commands.add_parser("probe")
+    probe.add_argument("manifest")
     arguments = parser.parse_args()
-    run = {"lef": check_lef, "liberty": check_liberty, "names": check_names}[arguments.command]
+    run = {"lef": check_lef, "liberty": check_liberty, "names": check_names, "probe": probe_arc}[arguments.command]
     try:
         return run(arguments)
     except Exception as error:

@@ -68,7 +68,9 @@ What is open:
 - The hand-off view check (`make check-views`) fails on one arc of 5,828. The
   SS timing view asks a falling `dr_ready` to hold 5.5 ps longer than the
   block needs, against the check's 5 ps. It stands in `signoff/pending` as the
-  project's own row `views`. Its cause in the view writer was not found.
+  project's own row `views`. `make probe-views` puts the whole gap on one
+  cell arc of the path (AO32x1, `B1` to `Y` falling), which the view writer
+  times at about 28.4 ps against the timer's 34.2 ps.
 - Global routing leaves 7 gcell edges one track over their adjusted capacity,
   which detailed routing clears (`runs/global-route.rst`).
 - Whether an input at the ports can write the phase unit's result queue is
