@@ -72,7 +72,7 @@ pins and obstructions, which sign-off places from the LEF.
      - not found; they stood in the channels beside decap cells, at the east
        edge and as single router shapes of that layout
      - absent from the whole die of ``reference-build`` and ``closure`` by
-       the flow's deck, and from every window of the five sign-off draws
+       the flow's deck, and from every window of the eight sign-off draws
        below
 
 The markers of M4.S.2 sat at the pin edges of all four SRAM columns (x 74.5,
@@ -87,43 +87,46 @@ Windows read by sign-off
 ------------------------
 
 Sign-off's DRC reads 125 of the die's 625 windows of 9.8 um in a draw. On the
-layout of ``closure`` it was run five times: the whole run with the default
-draw, and ``--only drc`` with ``--seed`` 2, 3, 4 and 5.
-``flow/drc_windows.py`` places each window file of a run on the die's grid.
+layout of ``closure`` it was run eight times: the whole run with the default
+draw, and ``--only drc`` with ``--seed`` 2 to 8 (seeds 6 to 8 three at a time
+with ``-j 4``, 16 to 17 minutes each). ``flow/drc_windows.py`` places each
+window file of a run on the die's grid.
 
 Each draw read 125 windows and found markers of stock rules alone, so the
-drc check passed in all five, with no rule beyond the stock list. The draws
-favour windows with more shapes, and together they read 285 of the 625
-windows. They read the windows on the pin edges of columns B and C (grid
-columns 9 and 16) in 19 and 18 of the SRAM field's 19 rows, and those of
-columns A and D (grid columns 7 and 18) in 9 and 11, with no M4.S.2 marker.
-The map shows the windows read (``#``), north at the top::
+drc check passed in all eight, with no rule beyond the stock list. The draws
+favour windows with more shapes, and together they read 322 of the 625
+windows (285 after the first five draws). They read the windows on the pin
+edges of columns B and C (grid columns 9 and 16) in 19 and 18 of the SRAM
+field's 19 rows, and those of columns A and D (grid columns 7 and 18) in 9
+and 11 after five draws, with no M4.S.2 marker. Most windows never read lie
+over the SRAMs' interiors and in the empty strips along the die's edges. The
+map shows the windows read after all eight draws (``#``), north at the top::
 
-  ...#.#..##..#.###.#.##...
-  #.......########.........
-  .......##########........
-  ..##.#..####..#.###......
-  ####...#.##...#.###....#.
-  ####.#.###......##...####
+  ...#.#.###..#.###.#.##...
+  #.......########..#......
+  #......###########.....#.
+  ..##.#..####.##.###....#.
+  ####...####...#.###..#.#.
+  ####.#.###.....###...####
   ####...###......###...###
-  ####....##......##....###
-  ..##....###...#.###..####
-  ####....##......##....##.
+  ####...###.....###....###
+  ..##...####...#.###..####
+  ####.#..##......###...##.
   ####..####......###...###
-  ###....#.#..##..##....###
+  ###....###..##..##....###
   ###.#####################
-  ####...###....#.###...###
-  ###..#..##..#...###...##.
-  ####...###......###..####
-  ######.####.....###..####
-  ####....##......###...###
+  ####.#.###...##.####.####
+  ####.#.###..#...###...###
+  #####..###......###..####
+  ######.#####..#.###..####
+  ####....###.....###...###
   ###......#......##....###
-  .#.......#.....#.#....###
-  ...#.....#......##.....##
-  .........#.####.##.......
+  ##...#.#.#.....###....###
+  ...#.....##.....##...#.##
+  .........######.##.......
   .........#...#...........
-  .........#.#.......#...#.
-  #.#.########.#..####.#..#
+  ...#.....#.#.......#...#.
+  #.#.########.#.#######..#
 
 Markers by rule and draw (the default draw is that of the recording run, which
 the clean run repeated):
@@ -137,11 +140,17 @@ the clean run repeated):
      - seed 3
      - seed 4
      - seed 5
+     - seed 6
+     - seed 7
+     - seed 8
    * - GATE.ACTIVE.S.4
      - 0
      - 1
      - 1
      - 0
+     - 0
+     - 1
+     - 1
      - 0
    * - GATE.S.1
      - 55
@@ -149,35 +158,53 @@ the clean run repeated):
      - 44
      - 55
      - 33
+     - 66
+     - 55
+     - 99
    * - LIG.LISD.S.7
      - 62
      - 70
      - 48
      - 12
      - 76
+     - 58
+     - 68
+     - 54
    * - LIG.S.4-5
      - 5,288
      - 6,222
      - 6,073
      - 5,952
      - 5,771
+     - 5,154
+     - 5,766
+     - 5,680
    * - M1.S.2
      - 5,650
      - 6,625
      - 6,428
      - 6,325
      - 6,126
+     - 5,522
+     - 6,173
+     - 6,039
    * - M4.S.3
      - 28
      - 28
      - 27
      - 32
      - 29
+     - 35
+     - 32
+     - 33
    * - M4.S.4
      - 10
      - 8
      - 5
      - 12
+     - 9
+     - 13
+     - 10
      - 9
    * - M4.S.5
      - 1,914
@@ -185,48 +212,72 @@ the clean run repeated):
      - 1,868
      - 1,899
      - 1,954
+     - 1,781
+     - 1,874
+     - 1,898
    * - M5.S.5
      - 499
      - 439
      - 488
      - 520
      - 470
+     - 384
+     - 439
+     - 485
    * - V0.S.1
      - 68
      - 107
      - 85
      - 71
      - 98
+     - 91
+     - 84
+     - 84
    * - V2.M3.AUX.2
      - 6,589
      - 6,722
      - 7,004
      - 6,507
      - 6,598
+     - 6,617
+     - 7,101
+     - 6,813
    * - V4.M5.AUX.2
      - 14,364
      - 14,590
      - 15,148
      - 14,346
      - 14,464
+     - 14,626
+     - 15,134
+     - 14,904
    * - V5.M6.AUX.2
      - 10,980
      - 10,846
      - 10,863
      - 11,557
      - 10,818
+     - 10,010
+     - 10,411
+     - 10,841
    * - V7.M8.AUX.2
      - 918
      - 955
      - 993
      - 905
      - 939
+     - 856
+     - 946
+     - 880
    * - all, every rule of the stock list
      - 46,425
      - 48,484
      - 49,075
      - 48,193
      - 47,385
+     - 45,214
+     - 48,094
+     - 47,819
 
 
 Hold margin and hold buffers

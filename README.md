@@ -41,7 +41,7 @@ The RTL is frozen at commit `abb0b5f`, with the outline given below.
 | clock-pin slew | under 60 ps at SS | 55.5 ps, worst of 15,399 tree pins | `clock_slew` |
 | SRAM clock lead (DR-10) | at least 45 ps at FF | 50.5 ps at FF, 88.0 ps at SS | flow's final timing |
 | IR drop | at most 3% per rail | 1.10% VDD, 1.09% VSS | sign-off |
-| DRC, LVS, routing | clean | pass, no marker beyond the stock rules in 285 of 625 windows over five draws; LVS pass; 0 router violations | sign-off |
+| DRC, LVS, routing | clean | pass, no marker beyond the stock rules in 322 of 625 windows over eight draws (`runs/closure.rst`); LVS pass; 0 router violations | sign-off |
 | through bus | exactly 2 cycles, unchanged, no logic | every word of every bench run left exactly 2 cycles after it entered, unchanged; buffers only on 520 of 520 bits | bench, `through_bus` |
 | symbol throughput | at most 1,584 cycles a symbol | 792 cycles | bench `workload` |
 | PTRS latency | at most 52 cycles | 32 cycles | bench `workload` |
@@ -77,7 +77,7 @@ What is open:
   not proven. The formal job (`make prove`) was undecided (`doc/verification.rst`).
 - The timing views and every path through an SRAM are estimates, since the
   SRAM has a typical view only.
-- Sign-off's DRC read 285 of the die's 625 windows over five draws. The
+- Sign-off's DRC read 322 of the die's 625 windows over eight draws. The
   flow's deck over the whole GDS in tiles found only stock rules, but it cannot
   see the SRAMs, whose GDS cell is empty.
 - Input ports now take the most hold buffers (2,860 of 6,308).
@@ -133,7 +133,8 @@ applies the release bars, and `SIGNOFF_FLAGS=--record` writes the run's figures
 to `runs/signoff.csv`. `make handoff` then builds the GDS, LEF, timing views at
 SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order under
 `build/handoff/`, and `make check-views` holds them to the layout they came
-from (`make check-views-faults` shows it failing on damaged views).
+from (`make check-views-faults` shows it failing on damaged views, and
+`make probe-views` looks into the one arc that it finds apart).
 `make picture picture-placement picture-congestion` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
