@@ -29,7 +29,11 @@ equivalence: $(EQUIVALENCE_NETLIST)
 export CTS_ARGS = -max_skew 10 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # the routed netlist, after the final stage
+# The netlists are written into a folder of their own, since the final stage's 6_final.v is what make handoff copies.
+EQUIVALENCE_FINAL_NETLISTS = $(PROJECT_DIR)/build/flow/equivalence-final-netlists
 equivalence-final:
-	VIEW_ODB=$(FINAL)/6_final.odb VIEW_KEEP_DEF=1 VIEW_NETLIST=1 $(LAYOUT_SHELL) flow/write_views.tcl > $(FINAL)/6_final.views.log 2>&1
-	$(MAKE) --no-print-directory -f flow/flow.mk equivalence EQUIVALENCE_NETLIST=$(FINAL)/6_final_functional.v \
+	mkdir -p $(EQUIVALENCE_FINAL_NETLISTS)
+	VIEW_ODB=$(FINAL)/6_final.odb VIEW_STEM=$(EQUIVALENCE_FINAL_NETLISTS)/6_final VIEW_KEEP_DEF=1 VIEW_NETLIST=1 \
+		$(LAYOUT_SHELL) flow/write_views.tcl > $(EQUIVALENCE_FINAL_NETLISTS)/6_final.views.log 2>&1
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence EQUIVALENCE_NETLIST=$(EQUIVALENCE_FINAL_NETLISTS)/6_final_functional.v \
 		EQUIVALENCE_DIR=$(shell mkdir -p build/flow && realpath build/flow)/equivalence-final
