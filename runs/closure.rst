@@ -489,3 +489,26 @@ wire model is not its cause. Assigning the timer's delay to that one arc in
 the hand-off session would pass the check, but it would also fix the arc's
 delay against the port transitions that the view's table sweeps, so the
 hand-off views are written as before and the miss stays listed.
+
+Rebuild and release run at commit 3cd292e
+-----------------------------------------
+
+``make equivalence-final`` had written its routed netlist over the ECO
+stage's ``6_final.v``, so ``make check-views`` run after it found the hand-off
+netlist differing from the final one. Since commit 3cd292e it writes its
+netlists into ``build/flow/equivalence-final-netlists``. The change touched a
+file that the clock-tree stage hashes, so ``make eco`` in the working checkout
+redid the clock trees, routing and final stage (1.5 minutes). The base
+stage's final database and SPEF came out byte for byte as before, so the ECO
+stage stood. With its stamp removed it ran again, and its DEF
+(``7e4369e2...``), netlist and SPEF equal those of the clean run of
+``886912c``. ``make handoff``, ``make check-views`` (names, LEF and both
+timing sessions pass, the liberty part fails on the one arc above alone) and
+``make -f flow/flow.mk equivalence-final`` (equivalent, and ``6_final.v``
+left as the ECO stage wrote it) followed.
+
+Before that rebuild, ``signoff run signoff/shawville_cpe.toml --release -j 8``
+on this layout, with ``signoff/pending`` holding only the row ``views`` as
+worded at commit ed46869, took 22 minutes and ended::
+
+  SIGNOFF PASS shawville_cpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -26,9 +26,13 @@ committed files, and gave **SIGNOFF PASS** under the release bars (29 checks
 passed, 5 not applicable), with all eight of the project's own checks passing.
 It took 44 minutes on this machine. The record check held the run to the
 figures in `runs/signoff.csv`. `signoff run signoff/shawville_cpe.toml
---release` was run once more on the same layout with `signoff/pending` as
-committed here, holding only the project's own row `views`, and again gave
-SIGNOFF PASS. The record of the closure is `runs/closure.rst`.
+--release` was run once more on the same layout with `signoff/pending`
+holding only the project's own row `views`, and again gave SIGNOFF PASS. At
+commit `3cd292e` the stages from the clock trees on were rebuilt in the
+working checkout and gave the same DEF, netlist and SPEF byte for byte, and
+`signoff run --release` with `signoff/pending` as committed here passed
+again (29 passed, 5 not applicable). The record of the closure is
+`runs/closure.rst`.
 The RTL is frozen at commit `abb0b5f`, with the outline given below.
 
 | target | specification | measured | source |
