@@ -72,7 +72,7 @@ pins and obstructions, which sign-off places from the LEF.
      - not found; they stood in the channels beside decap cells, at the east
        edge and as single router shapes of that layout
      - absent from the whole die of ``reference-build`` and ``closure`` by
-       the flow's deck, and from every window of the eight sign-off draws
+       the flow's deck, and from every window of the eleven sign-off draws
        below
 
 The markers of M4.S.2 sat at the pin edges of all four SRAM columns (x 74.5,
@@ -87,46 +87,46 @@ Windows read by sign-off
 ------------------------
 
 Sign-off's DRC reads 125 of the die's 625 windows of 9.8 um in a draw. On the
-layout of ``closure`` it was run eight times: the whole run with the default
-draw, and ``--only drc`` with ``--seed`` 2 to 8 (seeds 6 to 8 three at a time
-with ``-j 4``, 16 to 17 minutes each). ``flow/drc_windows.py`` places each
+layout of ``closure`` it was run eleven times: the whole run with the default
+draw, and ``--only drc`` with ``--seed`` 2 to 11 (seeds 6 to 11 three at a
+time with ``-j 4``, 16 to 19 minutes each). ``flow/drc_windows.py`` places each
 window file of a run on the die's grid.
 
 Each draw read 125 windows and found markers of stock rules alone, so the
-drc check passed in all eight, with no rule beyond the stock list. The draws
-favour windows with more shapes, and together they read 322 of the 625
-windows (285 after the first five draws). They read the windows on the pin
-edges of columns B and C (grid columns 9 and 16) in 19 and 18 of the SRAM
-field's 19 rows, and those of columns A and D (grid columns 7 and 18) in 9
-and 11 after five draws, with no M4.S.2 marker. Most windows never read lie
+drc check passed in all eleven, with no rule beyond the stock list. The draws
+favour windows with more shapes, and together they read 348 of the 625
+windows (285 after the first five draws, 322 after eight). After five draws
+they had read the windows on the pin edges of columns B and C (grid columns 9
+and 16) in 19 and 18 of the SRAM field's 19 rows, and those of columns A and
+D (grid columns 7 and 18) in 9 and 11, with no M4.S.2 marker in any draw. Most windows never read lie
 over the SRAMs' interiors and in the empty strips along the die's edges. The
-map shows the windows read after all eight draws (``#``), north at the top::
+map shows the windows read after all eleven draws (``#``), north at the top::
 
-  ...#.#.###..#.###.#.##...
-  #.......########..#......
+  #..#.#.######.###.#.###..
+  #.......########..#.....#
   #......###########.....#.
-  ..##.#..####.##.###....#.
-  ####...####...#.###..#.#.
+  ..##.##.###########....#.
+  ####...####...#.###..###.
   ####.#.###.....###...####
   ####...###......###...###
-  ####...###.....###....###
-  ..##...####...#.###..####
-  ####.#..##......###...##.
-  ####..####......###...###
-  ###....###..##..##....###
+  ####...###.....###...####
+  ..##..#####...#.###..####
+  ####.#..##......###...###
+  ####..#####.....###.#.###
+  ###....###..##..###...###
   ###.#####################
   ####.#.###...##.####.####
   ####.#.###..#...###...###
-  #####..###......###..####
-  ######.#####..#.###..####
+  #####.####.....####..####
+  ######.#####..#.###.#####
   ####....###.....###...###
-  ###......#......##....###
-  ##...#.#.#.....###....###
-  ...#.....##.....##...#.##
-  .........######.##.......
-  .........#...#...........
+  ####.....#......##....###
+  ##.#.#.#.#.....###....###
+  ...#....###.....##...#.##
+  .........#########.#.....
+  ....#....#...#...........
   ...#.....#.#.......#...#.
-  #.#.########.#.#######..#
+  #.#.##################..#
 
 Markers by rule and draw (the default draw is that of the recording run, which
 the clean run repeated):
@@ -143,6 +143,9 @@ the clean run repeated):
      - seed 6
      - seed 7
      - seed 8
+     - seed 9
+     - seed 10
+     - seed 11
    * - GATE.ACTIVE.S.4
      - 0
      - 1
@@ -150,6 +153,9 @@ the clean run repeated):
      - 0
      - 0
      - 1
+     - 1
+     - 0
+     - 0
      - 1
      - 0
    * - GATE.S.1
@@ -161,6 +167,9 @@ the clean run repeated):
      - 66
      - 55
      - 99
+     - 33
+     - 99
+     - 66
    * - LIG.LISD.S.7
      - 62
      - 70
@@ -170,6 +179,9 @@ the clean run repeated):
      - 58
      - 68
      - 54
+     - 26
+     - 34
+     - 52
    * - LIG.S.4-5
      - 5,288
      - 6,222
@@ -179,6 +191,9 @@ the clean run repeated):
      - 5,154
      - 5,766
      - 5,680
+     - 6,073
+     - 6,042
+     - 5,545
    * - M1.S.2
      - 5,650
      - 6,625
@@ -188,6 +203,9 @@ the clean run repeated):
      - 5,522
      - 6,173
      - 6,039
+     - 6,459
+     - 6,443
+     - 5,875
    * - M4.S.3
      - 28
      - 28
@@ -197,6 +215,9 @@ the clean run repeated):
      - 35
      - 32
      - 33
+     - 33
+     - 37
+     - 19
    * - M4.S.4
      - 10
      - 8
@@ -205,6 +226,9 @@ the clean run repeated):
      - 9
      - 13
      - 10
+     - 9
+     - 13
+     - 11
      - 9
    * - M4.S.5
      - 1,914
@@ -215,6 +239,9 @@ the clean run repeated):
      - 1,781
      - 1,874
      - 1,898
+     - 1,987
+     - 2,006
+     - 1,854
    * - M5.S.5
      - 499
      - 439
@@ -224,6 +251,9 @@ the clean run repeated):
      - 384
      - 439
      - 485
+     - 479
+     - 475
+     - 472
    * - V0.S.1
      - 68
      - 107
@@ -233,6 +263,9 @@ the clean run repeated):
      - 91
      - 84
      - 84
+     - 74
+     - 77
+     - 72
    * - V2.M3.AUX.2
      - 6,589
      - 6,722
@@ -242,6 +275,9 @@ the clean run repeated):
      - 6,617
      - 7,101
      - 6,813
+     - 6,892
+     - 7,048
+     - 6,830
    * - V4.M5.AUX.2
      - 14,364
      - 14,590
@@ -251,6 +287,9 @@ the clean run repeated):
      - 14,626
      - 15,134
      - 14,904
+     - 14,890
+     - 14,900
+     - 14,618
    * - V5.M6.AUX.2
      - 10,980
      - 10,846
@@ -260,6 +299,9 @@ the clean run repeated):
      - 10,010
      - 10,411
      - 10,841
+     - 10,836
+     - 11,485
+     - 10,822
    * - V7.M8.AUX.2
      - 918
      - 955
@@ -269,6 +311,9 @@ the clean run repeated):
      - 856
      - 946
      - 880
+     - 910
+     - 906
+     - 957
    * - all, every rule of the stock list
      - 46,425
      - 48,484
@@ -278,6 +323,9 @@ the clean run repeated):
      - 45,214
      - 48,094
      - 47,819
+     - 48,705
+     - 49,564
+     - 47,191
 
 
 Hold margin and hold buffers
