@@ -164,6 +164,18 @@ probe-views:
 	  $(CHECK_PYTHON) scripts/check_views.py probe $(CHECK_VIEWS_BUILD)/probe-$$corner.txt || exit 1; \
 	done
 
+# global-route trial of layer adjustments on the clock-tree database (flow/grt_trial.tcl); its log is the result
+GRT_TRIAL_M6 ?= 0.15
+GRT_TRIAL_M3 ?= 0.25
+GRT_TRIAL_LOG = $(CHECK_BUILD)/grt_trial/m6_$(GRT_TRIAL_M6)_m3_$(GRT_TRIAL_M3).log
+.PHONY: trial-global-route
+trial-global-route:
+	@mkdir -p $(dir $(GRT_TRIAL_LOG))
+	@GRT_TRIAL_ODB=build/flow/results/asap7/shawville_cpe/base/4_1_cts.odb GRT_TRIAL_M6=$(GRT_TRIAL_M6) \
+	  GRT_TRIAL_M3=$(GRT_TRIAL_M3) timeout 900 laypnr -exit -no_init -threads 2 flow/grt_trial.tcl > $(GRT_TRIAL_LOG) 2>&1 \
+	  || { tail -20 $(GRT_TRIAL_LOG); exit 1; }
+	@grep -E 'GRT-(9038|9010|9011)|Total wirelength' $(GRT_TRIAL_LOG) | tail -4
+
 .PHONY: check-views-faults
 check-views-faults:
 	@bash tests/run_check_faults.sh views
