@@ -113,3 +113,44 @@ to 45 um), one at that of ``u_bank5`` (y 205 um) and two over the
 mid-channel (x 141 um), and one on M3 in the C-D channel (x 168 um, y 120 um).
 Each is one track over. The two vertical
 channels and the read-data band over columns B and C run at 80 to 100%.
+
+Trial of the M6 and M3 adjustments
+----------------------------------
+
+Since the boxed edges lie on M6 and M3, the first global route of the
+``closure`` clock-tree database was repeated with other adjustments for these
+two layers (``make trial-global-route GRT_TRIAL_M6=... GRT_TRIAL_M3=...``,
+``flow/grt_trial.tcl``; one route each, with no repair or bus buffers after
+it, so the counts are those of the flow's first route, not of the final one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6, M3
+     - edges over the adjusted capacity
+     - tightest area, of what detailed routing can fill
+     - die above 100%
+     - wire length
+   * - 0.15, 0.25 (the flow's)
+     - 10, each with free tracks
+     - 106%
+     - 0.2%
+     - 830,529 um
+   * - 0.10, 0.25
+     - 0
+     - 117%
+     - 0.8%
+     - 830,016 um
+   * - 0.10, 0.20
+     - 0
+     - 117%
+     - 0.9%
+     - 829,852 um
+
+Holding back fewer M6 tracks clears the count, but the router then puts more
+wire onto M6 beside the SRAM pin edges (the tightest area moves to the edge of
+``u_bank1`` at x 95 um or to x 157 um), and its own estimate of what detailed
+routing can fill is exceeded on four times as much of the die. The edges over
+at 0.15 all keep free tracks, and detailed routing of that route ends with no
+violation, so the flow keeps 0.15 and 0.25. The trial was not carried on to
+detailed routing.
