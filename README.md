@@ -76,7 +76,9 @@ What is open:
   cell arc of the path (AO32x1, `B1` to `Y` falling), which the view writer
   times at about 28.4 ps against the timer's 34.2 ps.
 - Global routing leaves 7 gcell edges one track over their adjusted capacity,
-  which detailed routing clears (`runs/global-route.rst`).
+  each with free tracks, which detailed routing clears. A trial with fewer M6
+  tracks held back cleared the count but worsened the router's estimate of
+  what detailed routing can fill, so the setting stayed (`runs/global-route.rst`).
 - Whether an input at the ports can write the phase unit's result queue is
   not proven. The formal job (`make prove`) was undecided (`doc/verification.rst`).
 - The timing views and every path through an SRAM are estimates, since the
