@@ -65,7 +65,7 @@ Known limits
 * The phase unit's result queue is never written in the bench, and whether an
   input at the ports can write it is not proven (Shawville-CPE verification,
   Coverage and mutants).
-* The sign-off DRC reads windows of the die. Eleven draws read 348 of its 625
+* The sign-off DRC reads windows of the die. Fourteen draws read 368 of its 625
   windows, all with markers of stock rules alone. The flow's own deck was run
   over the whole GDS in tiles, which finds only rules that stock blocks break
   too, but it cannot see the SRAMs, whose GDS cells are empty.

@@ -72,7 +72,7 @@ pins and obstructions, which sign-off places from the LEF.
      - not found; they stood in the channels beside decap cells, at the east
        edge and as single router shapes of that layout
      - absent from the whole die of ``reference-build`` and ``closure`` by
-       the flow's deck, and from every window of the eleven sign-off draws
+       the flow's deck, and from every window of the fourteen sign-off draws
        below
 
 The markers of M4.S.2 sat at the pin edges of all four SRAM columns (x 74.5,
@@ -87,45 +87,45 @@ Windows read by sign-off
 ------------------------
 
 Sign-off's DRC reads 125 of the die's 625 windows of 9.8 um in a draw. On the
-layout of ``closure`` it was run eleven times: the whole run with the default
-draw, and ``--only drc`` with ``--seed`` 2 to 11 (seeds 6 to 11 three at a
-time with ``-j 4``, 16 to 19 minutes each). ``flow/drc_windows.py`` places each
+layout of ``closure`` it was run fourteen times: the whole run with the
+default draw, and ``--only drc`` with ``--seed`` 2 to 14 (seeds 6 to 14 three
+at a time with ``-j 4``, 16 to 20 minutes each). ``flow/drc_windows.py`` places each
 window file of a run on the die's grid.
 
 Each draw read 125 windows and found markers of stock rules alone, so the
-drc check passed in all eleven, with no rule beyond the stock list. The draws
-favour windows with more shapes, and together they read 348 of the 625
-windows (285 after the first five draws, 322 after eight). After five draws
+drc check passed in all fourteen, with no rule beyond the stock list. The draws
+favour windows with more shapes, and together they read 368 of the 625
+windows (285 after five draws, 322 after eight, 348 after eleven). After five draws
 they had read the windows on the pin edges of columns B and C (grid columns 9
 and 16) in 19 and 18 of the SRAM field's 19 rows, and those of columns A and
 D (grid columns 7 and 18) in 9 and 11, with no M4.S.2 marker in any draw. Most windows never read lie
 over the SRAMs' interiors and in the empty strips along the die's edges. The
-map shows the windows read after all eleven draws (``#``), north at the top::
+map shows the windows read after all fourteen draws (``#``), north at the top::
 
-  #..#.#.######.###.#.###..
-  #.......########..#.....#
+  #..#.#.######.#########..
+  #.......########.##.....#
   #......###########.....#.
-  ..##.##.###########....#.
-  ####...####...#.###..###.
-  ####.#.###.....###...####
+  .###.##.###########.####.
+  ####.#.####.#.#####..###.
+  ######.###.....###...####
   ####...###......###...###
-  ####...###.....###...####
+  ####...###.....####..####
   ..##..#####...#.###..####
-  ####.#..##......###...###
+  ####.#.###......###...###
   ####..#####.....###.#.###
   ###....###..##..###...###
   ###.#####################
   ####.#.###...##.####.####
-  ####.#.###..#...###...###
+  ####.#.####.#...###...###
   #####.####.....####..####
   ######.#####..#.###.#####
   ####....###.....###...###
   ####.....#......##....###
   ##.#.#.#.#.....###....###
-  ...#....###.....##...#.##
+  ...#....####....##...#.##
   .........#########.#.....
-  ....#....#...#...........
-  ...#.....#.#.......#...#.
+  ....#....#...#...#.......
+  #..#.....###.#.....#...##
   #.#.##################..#
 
 Markers by rule and draw (the default draw is that of the recording run, which
@@ -146,6 +146,9 @@ the clean run repeated):
      - seed 9
      - seed 10
      - seed 11
+     - seed 12
+     - seed 13
+     - seed 14
    * - GATE.ACTIVE.S.4
      - 0
      - 1
@@ -156,6 +159,9 @@ the clean run repeated):
      - 1
      - 0
      - 0
+     - 1
+     - 0
+     - 1
      - 1
      - 0
    * - GATE.S.1
@@ -170,6 +176,9 @@ the clean run repeated):
      - 33
      - 99
      - 66
+     - 44
+     - 44
+     - 44
    * - LIG.LISD.S.7
      - 62
      - 70
@@ -182,6 +191,9 @@ the clean run repeated):
      - 26
      - 34
      - 52
+     - 78
+     - 72
+     - 76
    * - LIG.S.4-5
      - 5,288
      - 6,222
@@ -194,6 +206,9 @@ the clean run repeated):
      - 6,073
      - 6,042
      - 5,545
+     - 6,215
+     - 5,806
+     - 6,068
    * - M1.S.2
      - 5,650
      - 6,625
@@ -206,6 +221,9 @@ the clean run repeated):
      - 6,459
      - 6,443
      - 5,875
+     - 6,560
+     - 6,151
+     - 6,423
    * - M4.S.3
      - 28
      - 28
@@ -218,6 +236,9 @@ the clean run repeated):
      - 33
      - 37
      - 19
+     - 31
+     - 29
+     - 28
    * - M4.S.4
      - 10
      - 8
@@ -230,6 +251,9 @@ the clean run repeated):
      - 13
      - 11
      - 9
+     - 13
+     - 11
+     - 8
    * - M4.S.5
      - 1,914
      - 1,838
@@ -242,6 +266,9 @@ the clean run repeated):
      - 1,987
      - 2,006
      - 1,854
+     - 1,999
+     - 1,845
+     - 1,829
    * - M5.S.5
      - 499
      - 439
@@ -254,6 +281,9 @@ the clean run repeated):
      - 479
      - 475
      - 472
+     - 448
+     - 365
+     - 416
    * - V0.S.1
      - 68
      - 107
@@ -266,6 +296,9 @@ the clean run repeated):
      - 74
      - 77
      - 72
+     - 114
+     - 97
+     - 113
    * - V2.M3.AUX.2
      - 6,589
      - 6,722
@@ -278,6 +311,9 @@ the clean run repeated):
      - 6,892
      - 7,048
      - 6,830
+     - 7,074
+     - 6,698
+     - 6,983
    * - V4.M5.AUX.2
      - 14,364
      - 14,590
@@ -290,6 +326,9 @@ the clean run repeated):
      - 14,890
      - 14,900
      - 14,618
+     - 15,096
+     - 14,560
+     - 14,752
    * - V5.M6.AUX.2
      - 10,980
      - 10,846
@@ -302,6 +341,9 @@ the clean run repeated):
      - 10,836
      - 11,485
      - 10,822
+     - 11,139
+     - 10,347
+     - 10,127
    * - V7.M8.AUX.2
      - 918
      - 955
@@ -314,6 +356,9 @@ the clean run repeated):
      - 910
      - 906
      - 957
+     - 976
+     - 919
+     - 971
    * - all, every rule of the stock list
      - 46,425
      - 48,484
@@ -326,6 +371,9 @@ the clean run repeated):
      - 48,705
      - 49,564
      - 47,191
+     - 49,788
+     - 46,945
+     - 47,838
 
 
 Hold margin and hold buffers

@@ -45,7 +45,7 @@ The RTL is frozen at commit `abb0b5f`, with the outline given below.
 | clock-pin slew | under 60 ps at SS | 55.5 ps, worst of 15,399 tree pins | `clock_slew` |
 | SRAM clock lead (DR-10) | at least 45 ps at FF | 50.5 ps at FF, 88.0 ps at SS | flow's final timing |
 | IR drop | at most 3% per rail | 1.10% VDD, 1.09% VSS | sign-off |
-| DRC, LVS, routing | clean | pass, no marker beyond the stock rules in 348 of 625 windows over eleven draws (`runs/closure.rst`); LVS pass; 0 router violations | sign-off |
+| DRC, LVS, routing | clean | pass, no marker beyond the stock rules in 368 of 625 windows over fourteen draws (`runs/closure.rst`); LVS pass; 0 router violations | sign-off |
 | through bus | exactly 2 cycles, unchanged, no logic | every word of every bench run left exactly 2 cycles after it entered, unchanged; buffers only on 520 of 520 bits | bench, `through_bus` |
 | symbol throughput | at most 1,584 cycles a symbol | 792 cycles | bench `workload` |
 | PTRS latency | at most 52 cycles | 32 cycles | bench `workload` |
@@ -83,7 +83,7 @@ What is open:
   not proven. The formal job (`make prove`) was undecided (`doc/verification.rst`).
 - The timing views and every path through an SRAM are estimates, since the
   SRAM has a typical view only.
-- Sign-off's DRC read 348 of the die's 625 windows over eleven draws. The
+- Sign-off's DRC read 368 of the die's 625 windows over fourteen draws. The
   flow's deck over the whole GDS in tiles found only stock rules, but it cannot
   see the SRAMs, whose GDS cell is empty.
 - Input ports now take the most hold buffers (2,860 of 6,308).
