@@ -60,7 +60,9 @@ The RTL is frozen at commit `abb0b5f`, with the outline given below.
 Every figure comes from the clean run at `886912c`: sign-off's report, the own
 checks that `make signoff` ran after it (named by their key), the bench of the
 sign-off run, and the flow's final timing of the same layout
-(`flow/report_final.tcl`).
+(`flow/report_final.tcl`). The DRC windows read also count the draws with
+other seeds on that layout, and the view probe's figures come from
+`make probe-views` on it (`runs/closure.rst`).
 
 What is closed: sign-off with the release bars, the eight own checks, hold of
 at least 10 ps at FF in both modes, the DRC classes beyond the stock rules
