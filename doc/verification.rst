@@ -81,7 +81,10 @@ stands as an open weakness.
   the extractor, estimator, phase unit and symbol buffer from reset
   (``make prove``, ``formal/``, property-directed reachability with the
   SRAM read data and every input of those units free) was undecided after
-  25 minutes, so it fails. A bounded search found no write within 45 cycles of
+  25 minutes, so it fails. A run with a limit of 4.5 hours (``make prove
+  FORMAL_TIMEOUT=16200``) was stopped undecided after 2 hours 38 minutes; its
+  property-directed reachability had started its frames over 15 times and
+  reached frame 19 at most. A bounded search found no write within 45 cycles of
   reset, which is no proof. The same job on a copy whose queue is pushed with
   every result fails its property at step 31 (``make prove-fault``). The
   queue was kept because the phase unit's own reasoning allows two waiting
