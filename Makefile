@@ -12,6 +12,7 @@ include tools/integration.mk
 include formal/formal.mk
 include tools/bench.mk
 include tools/checks.mk
+include eco/eco.mk
 
 # reference model and its cases
 model-check:

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it.
 Each finding below was fixed in the plan, and each has a test or run in the
 project. A second set of cases, found later by reading the plan and the
-requirements, follows in the same form. Bench runs are named by their
-``+test`` plusarg.
+requirements, follows in the same form, and so does the review of the plan of
+release 1.1. Bench runs are named by their ``+test`` plusarg.
 
 First review
 ------------
@@ -150,3 +150,69 @@ Second review
      - The 60 ps limit applies at SS, the tree is built to it there, and a
        project script reads every clock-tree pin at each corner and mode.
      - the project's clock-slew check in ``make signoff``
+
+Release 1.1 review
+------------------
+
+The plan of release 1.1, the input stall counter made as a functional ECO on
+the layout of release 1.0, was reviewed by a reviewer who had no part in it,
+with the requirements, the plan and the released documents and RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - ER-1
+     - The ``clock_gate`` wrapper gives an ICGx2, while release 1.0 sizes
+       every gate to ICGx4 before the tree is built and the ECO starts after
+       routing. At SS an ICGx2 output reaches 60 ps at about 9.7 fF. Sixteen
+       SDFHx1 clock pins take 7.4 fF, which leaves about 14 um of wire, less
+       than sixteen flip-flops need.
+     - serious
+     - The ECO places an ICGx4 at the centre of its 16 flip-flops.
+     - the ``clock_slew`` check on the ECO layout
+   * - ER-2
+     - Every gate of release 1.0 drives its own subtree, four of them in the
+       core status unit alone. Hung on the nearest leaf, the new gate can sit
+       behind the symbol counter's gate, so a 100-cycle stall with the buffer
+       full and no burst opening leaves INPUT_STALLS at 0.
+     - serious
+     - The new gate joins the nearest leaf whose path from the ``clk`` pin
+       passes no clock gate, and the ECO script checks that path.
+     - the ECO script's check of that path, equivalence of the ECO netlist
+       with the resynthesized RTL, and bench ``buffer_full`` (a stall with no
+       burst opening)
+   * - ER-3
+     - The interface document said that ``eq_ready`` is low in the first
+       cycle after the registered core reset, while the RTL raises it there.
+       A testbench written from the document expects a stall to be counted in
+       that cycle.
+     - minor
+     - The interface document is corrected to the RTL, and the count starts
+       in the first cycle after the release.
+     - the corrected interface document, and bench ``core_reset`` (a core
+       reset with ``eq_valid`` held high through the release)
+   * - ER-4
+     - The floorplan check reads the released placement and the hand-off
+       copies the released chain order, so the 16 new flip-flops are neither
+       checked nor in the order file, and every pattern bit after the
+       insertion point would be misplaced.
+     - minor
+     - The chain order, the scan flush and the chain checks are taken from
+       the ECO's database.
+     - scan flush and chain balance on the ECO netlist
+   * - ER-5
+     - The testbench has twelve runs, the limit, and its watchdog ends a
+       stall after 20,000 cycles, so saturation at 65,535 needs several stall
+       episodes in one run.
+     - minor
+     - Saturation goes into ``buffer_full``, the read and the address into
+       ``registers``, and the clear into ``crossings``. The testbench's total
+       time is measured and kept under 40 s.
+     - the patched testbench's runs and its mutants on the counter, with the
+       testbench's time measured

@@ -4,7 +4,8 @@ Shawville-CPE interface
 This document gives every port and register of ``shawville_cpe`` and the
 outcome wherever two requests can meet on one register or resource. Function,
 formats and timing rules are in the specification (Shawville-CPE
-specification).
+specification). It describes release 1.1, which adds the INPUT_STALLS register
+to release 1.0 and changes no port.
 
 Ports
 -----
@@ -183,9 +184,11 @@ Streams
 Both streams transfer in a cycle where valid and ready are high. ``dr_valid``
 and the output tags stay stable while ``dr_ready`` is low. ``eq_ready`` does not
 depend on ``eq_valid`` in the same cycle. It is low while the registered core
-reset is asserted, in the first cycle after it, and while a new burst waits
-for a free buffer slot or for the buffer's write queue (two words, which can
-only be full after a burst of odd length).
+reset is asserted and while a new burst waits for a free buffer slot or for the
+buffer's write queue (two words, which can only be full after a burst of odd
+length). It is high in the first cycle after the registered core reset is
+released. Release 1.0 behaves the same, although its edition of this document
+stated that ``eq_ready`` was still low in that cycle.
 
 AXI4-Lite slave
 ---------------
@@ -250,6 +253,10 @@ COMMIT. The committed set can be read at the staged address plus 0x100.
      - LAST_PHASE
      - RO
      - 15:0 port 0, 31:16 port 1, held estimate after the last PTRS estimate
+   * - 0x018
+     - INPUT_STALLS
+     - RO
+     - 15:0 stall cycles, saturating at 65,535 (added in release 1.1)
    * - 0x020
      - MAP_ALLOC
      - RW staged
@@ -282,6 +289,14 @@ COMMIT. The committed set can be read at the staged address plus 0x100.
 
 Bits that the table does not name read as 0 and ignore writes.
 
+INPUT_STALLS counts every ``clk`` cycle in which ``eq_valid`` is high and
+``eq_ready`` is low, from the first cycle after the registered core reset is
+released. The count stops at 65,535 and stays there until it is cleared.
+CLEAR_COUNTERS clears it together with SYMBOLS and ESTIMATES, and a core reset
+clears it. An AXI reset alone leaves it unchanged. The AXI slave reads it as
+synchronous data, like the other counters. In release 1.0 the address 0x018
+was in no row of the table and answered SLVERR.
+
 Where requests meet
 -------------------
 
@@ -305,6 +320,16 @@ Where requests meet
      - the event wins, the bit stays set
    * - CLEAR_COUNTERS and a counted event in the same cycle
      - the clear wins, the counter reads 0
+   * - CLEAR_COUNTERS and a stall cycle, in the cycle in which the clear
+       reaches the core (added in release 1.1)
+     - the clear wins, INPUT_STALLS reads 0 and the stall is not counted
+   * - a stall cycle that ends at the edge at which INPUT_STALLS is sampled
+       for a read (added in release 1.1)
+     - the read returns the count from before that cycle
+   * - ``eq_valid`` high while the registered core reset is asserted (added
+       in release 1.1)
+     - not counted. INPUT_STALLS is held at 0, and counting starts in the
+       first cycle after the release.
    * - read and write of one SRAM
      - never in one cycle: writes only in even cycles, reads only in odd
    * - read and write pointers of one buffer slot

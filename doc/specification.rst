@@ -13,6 +13,8 @@ The block is a hard macro on ASAP7. The top module and the sign-off level are
 both named ``shawville_cpe``. Ports and registers are listed in the interface
 document (Shawville-CPE interface). This document fixes the function bit for
 bit, so that the reference model (``model/``) and the RTL agree on every output.
+It describes release 1.1, which adds a count of input stall cycles to release
+1.0, and marks what release 1.1 added.
 
 Data formats
 ------------
@@ -209,6 +211,16 @@ error, and discards that element and all others up to the next
 ``eq_slot_start``. The element that shows the loss still cuts the open burst,
 which sets LENGTH if that burst is short. Elements discarded after a lost slot
 start or a core reset set no LENGTH error.
+
+Input stalls (added in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stall cycle is a ``clk`` cycle in which ``eq_valid`` is high and ``eq_ready``
+is low. The block counts stall cycles while the registered core reset is
+released, from the first cycle after its release, so that software can see how
+long the block held the equalizer stream off. The count is kept in ``clk``
+flip-flops of the core status and read as INPUT_STALLS (interface document,
+Registers).
 
 Estimation
 ----------
@@ -517,3 +529,7 @@ utilization gives is fixed with it.
 
 Height over width is 1.0002. After the freeze an RTL change needs a reason from
 a report, a review or a failing test, recorded under ``runs/``.
+
+Release 1.1 leaves the frozen RTL in place. Its change is kept as patches in
+``eco/``, which make applies to a copy of the RTL, the model and the
+testbench, so that the frozen files still build release 1.0.

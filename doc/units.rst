@@ -19,7 +19,8 @@ gates. The AXI-side units take the registered ``axi_rst_n``.
      - AXI4-Lite slave, staged and committed map and reference registers
      - 1,500
    * - ``core_status``
-     - sticky errors, counters, last phases, on ``clk``
+     - sticky errors, counters, input stall counter (added in release 1.1),
+       last phases, on ``clk``
      - 800
    * - ``ptrs_extractor``
      - input register, burst framing, map copy, classes, PTRS tags
@@ -102,3 +103,11 @@ Status, from ``core_status`` to ``axi_regs``: ``status`` (``status_t``) in
 ``clk`` flip-flops, and from ``axi_regs`` to ``core_status`` the toggle flags
 ``clear_toggle`` with ``clear_mask[7:0]`` for write-one-to-clear and
 ``counter_clear_toggle``, each turned into one ``clk`` pulse in the core.
+Release 1.1 adds ``input_stall_count`` (16 bits) to ``status_t``.
+
+Input handshake, from the top to ``core_status`` (added in release 1.1):
+``eq_valid`` from its port and ``eq_ready`` as ``ptrs_extractor`` drives the
+port. The input stall counter takes them, and its 16 flip-flops have a clock
+gate of their own (``u_stall_gate``), like the symbol and estimate counters.
+The gate's enable leaves out stall cycles once the count reaches 65,535, so the
+count saturates without a clamp in the adder.

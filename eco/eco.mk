@@ -1,0 +1,90 @@
+# release 1.1: the input stall counter as a functional change on the released layout
+
+ECO_NAME = eco1
+ECO_BUILD = build/$(ECO_NAME)
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_SIGNOFF_CONFIG = signoff/shawville_cpe-$(ECO_NAME).toml
+
+.PHONY: eco1-sources eco1-test eco1-model-check
+
+# The released sources are copied and patched in a folder of their own, so that rtl/, tb/ and model/ stay as
+# released. The copy is made again only when a source or a patch changes in content.
+ECO_SOURCE_STAMP = $(ECO_BUILD)/src.inputs
+$(ECO_SOURCE_STAMP): FORCE
+	mkdir -p $(ECO_BUILD)
+	sha256sum $$(git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f | sort) $(ECO_PATCHES) > $@.new
+	if cmp -s $@.new $@ && [ -d $(ECO_SOURCES) ]; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCES)/.patched: $(ECO_SOURCE_STAMP)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model tests $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+eco1-sources: $(ECO_SOURCES)/.patched
+
+# model self-check of the patched model, then the sign-off command's lock, design and bench on the patched copy
+eco1-model-check: eco1-sources
+	cd $(ECO_SOURCES) && python3 model/test_model.py
+
+eco1-test: eco1-model-check
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(ECO_NAME)-test
+
+# own checks, hand-off and views of the release 1.1 layout
+-include eco/eco_checks.mk
+
+# synthesis of the patched RTL, with the released script and settings
+ECO_SYNTH_DIR = $(PROJECT_DIR)/$(ECO_BUILD)/synth
+ECO_SYNTH_STAMP = $(ECO_BUILD)/synth.inputs
+$(ECO_SYNTH_STAMP): $(ECO_SOURCES)/.patched FORCE
+	{ sha256sum $$(sed 's|^|$(ECO_SOURCES)/|' rtl/files.f) tools/synth.tcl constraints/flow.sdc; echo LANES=$(LANES); } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_DIR)/shawville_cpe.v: $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	sed 's|^|$(PROJECT_DIR)/$(ECO_SOURCES)/|' rtl/files.f > $(ECO_SYNTH_DIR)/files.f
+	$(SYNTHESIS) $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/files.f $(LANES) > $(ECO_SYNTH_DIR).log 2>&1 || (tail -20 $(ECO_SYNTH_DIR).log; false)
+
+.PHONY: eco1-synth eco1
+eco1-synth: $(ECO_SYNTH_DIR)/shawville_cpe.v
+
+# the new registers' fan-in cones, taken from the patched synthesis
+ECO_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+$(ECO_BUILD)/cone.tcl: $(ECO_SYNTH_DIR)/shawville_cpe.v $(SYNTH_DIR)/shawville_cpe.v flow/eco_cone.py
+	python3 flow/eco_cone.py --released $(SYNTH_DIR)/shawville_cpe.v --patched $(ECO_SYNTH_DIR)/shawville_cpe.v \
+		$(foreach vt,L R,--lef $(ECO_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(ECO_LEF_DIR)/fakeram7_256x256.lef \
+		--out $@.part > $(ECO_BUILD)/cone.log
+	mv $@.part $@
+	cat $(ECO_BUILD)/cone.log
+
+# the change on the released routed database: cells, scan splice, clock gate, routes of the touched nets and hold
+# at the change's ends, then the released flow's extraction and GDS
+ECO1 = $(FLOW_DIR)/results/asap7/shawville_cpe/$(ECO_NAME)
+ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(ECO_NAME)
+ECO1_STAMP = $(FLOW_DIR)/$(ECO_NAME).inputs
+$(ECO1_STAMP): $(ECO_BUILD)/cone.tcl FORCE
+	mkdir -p $(dir $@)
+	{ sha256sum $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(RESULTS)/scan_order.txt $(ECO_BUILD)/cone.tcl flow/eco1.tcl \
+		flow/sram_pin_ends.tcl flow/route_layers.tcl constraints/flow.sdc; \
+		echo 'FILL=$(FILL) $(STAGE_SETTINGS)'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1)/6_final.gds: $(ECO1_STAMP)
+	rm -rf $(ECO1) $(FLOW_DIR)/logs/asap7/shawville_cpe/$(ECO_NAME) $(ECO1_REPORTS)
+	mkdir -p $(ECO1) $(ECO1_REPORTS)
+	ECO_ODB=$(FINAL)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(FINAL)/6_final.spef \
+		ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl ECO_CHAINS=$(RESULTS)/scan_order.txt \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		RESULTS_DIR=$(ECO1) REPORTS_DIR=$(ECO1_REPORTS) PROJECT_DIR=$(PROJECT_DIR) \
+		DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
+		$(LAYOUT_SHELL) flow/eco1.tcl > $(ECO1)/eco1.log 2>&1 || { tail -20 $(ECO1)/eco1.log; exit 1; }
+	grep '^eco1' $(ECO1)/eco1.log
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
+	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
+	cp $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(ECO1)/
+
+eco1: eco
+	$(MAKE) --no-print-directory $(ECO1)/6_final.gds
