@@ -88,3 +88,35 @@ $(ECO1)/6_final.gds: $(ECO1_STAMP)
 
 eco1: eco
 	$(MAKE) --no-print-directory $(ECO1)/6_final.gds
+
+# Release 1.0 must rebuild to its signed-off layout before the change is made on it.
+RELEASED_DEF_SHA256 = 7e4369e2bf219a7d335feaee5eccce5e568139e47434f4def2c078f1c6dc8878
+.PHONY: released-layout signoff-eco1
+released-layout: eco
+	@echo "$(RELEASED_DEF_SHA256)  $(FINAL)/6_final.def" | sha256sum --check --quiet \
+		|| { echo "the rebuilt release 1.0 DEF is not the released one"; exit 1; }
+	@echo "release 1.0 DEF rebuilt with SHA-256 $(RELEASED_DEF_SHA256)"
+
+# release 1.1 from a clean checkout: release 1.0's layout, the change, its whole sign-off, then the own checks on
+# the changed layout; any of them failing fails
+SIGNOFF_JOBS ?= 4
+signoff-eco1: released-layout
+	$(MAKE) --no-print-directory eco1
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+		$(MAKE) --no-print-directory checks-eco1 || status=1; exit $$status
+
+# The clock gate's path check, seen to fail: the gate is hung on the symbol counter's gated clock instead.
+.PHONY: eco1-fault-clock-path
+ECO1_FAULT = $(PROJECT_DIR)/$(ECO_BUILD)/fault-clock-path
+eco1-fault-clock-path: $(ECO_BUILD)/cone.tcl
+	rm -rf $(ECO1_FAULT)
+	mkdir -p $(ECO1_FAULT)
+	ECO_ODB=$(FINAL)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(FINAL)/6_final.spef \
+		ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl ECO_CHAINS=$(RESULTS)/scan_order.txt \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules RESULTS_DIR=$(ECO1_FAULT) REPORTS_DIR=$(ECO1_FAULT) \
+		PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
+		ECO1_CLOCK_DRIVER=u_core_status.u_symbol_gate.u_icg \
+		$(LAYOUT_SHELL) flow/eco1.tcl > $(ECO1_FAULT)/eco1.log 2>&1; \
+		status=$$?; grep -h "passes a clock gate" $(ECO1_FAULT)/eco1.log; \
+		if [ $$status -ne 0 ] && grep -q "passes a clock gate" $(ECO1_FAULT)/eco1.log; \
+		then echo "fault clock_path: seen"; else echo "fault clock_path: not seen"; exit 1; fi

@@ -82,7 +82,8 @@ foreach entry $eco_cells {
     if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> size vt]} { set cell SDFHx${size}_ASAP7_75t_$vt }
     # every clock gate of the released layout is an ICGx4, which holds the 60 ps clock-pin slew at SS
     if {[string match ICG* $cell]} { set cell ICGx4_ASAP7_75t_L }
-    dict set added $name [odb::dbInst_create $block [master $cell] $name]
+    # register names keep their bus brackets escaped, as synthesis wrote them into the released layout
+    dict set added $name [odb::dbInst_create $block [master $cell] [string map {[ \\[ ] \\]} $name]]
 }
 
 # the input ports are taken after their input buffers
@@ -165,7 +166,7 @@ proc extend_input {register pin cell name inputs} {
 set stalls_address 6
 lassign [decode_word read_address $stalls_address read_stalls] read_selected read_deselected
 for {set bit 0} {$bit < 16} {incr bit} {
-    set count [pin_net [lindex $flops [lsearch -exact [lmap flop $flops { $flop getName }] "u_core_status.input_stall_count\[$bit\]\$_DFF_P_"]] QN]
+    set count [pin_net [dict get $added "u_core_status.input_stall_count\[$bit\]\$_DFF_P_"] QN]
     set term [add_gate NOR2x1_ASAP7_75t_R read_stalls_bit$bit [list A $read_deselected B $count] {}]
     extend_input "u_axi_regs.s_axi_rdata\[$bit\]\$_DFF_P_" D OR2x2_ASAP7_75t_R read_data$bit [list A $term]
 }
@@ -193,7 +194,7 @@ set xs [lmap inst $anchor_insts { lindex [centre $inst] 0 }]
 set ys [lmap inst $anchor_insts { lindex [centre $inst] 1 }]
 set anchor [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 set places {}
-dict for {name inst} $added { dict set places $name $anchor }
+dict for {name inst} $added { dict set places [$inst getName] $anchor }
 for {set pass 0} {$pass < 20} {incr pass} {
     dict for {name inst} $added {
         set sum_x 0
@@ -216,7 +217,7 @@ for {set pass 0} {$pass < 20} {incr pass} {
                 incr count
             }
         }
-        if {$count} { dict set places $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+        if {$count} { dict set places [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
     }
 }
 
@@ -228,8 +229,11 @@ proc legalize {movable} {
     detailed_placement
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::released_insts $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        if {[$inst getPlacementStatus] ne "LOCKED"} continue
+        if {[dict exists $::released_insts $name]} {
             $inst setPlacementStatus [dict get $::released_insts $name]
+        } else {
+            $inst setPlacementStatus PLACED
         }
     }
 }
@@ -237,10 +241,10 @@ proc legalize {movable} {
 set movable {}
 dict for {name inst} $added {
     if {$inst eq $gate} continue
-    lassign [dict get $places $name] x y
+    lassign [dict get $places [$inst getName]] x y
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
-    dict set movable $name $inst
+    dict set movable [$inst getName] $inst
 }
 $gate setPlacementStatus UNPLACED
 legalize $movable
@@ -276,6 +280,21 @@ proc clock_path {net} {
     }
 }
 
+proc path_to_clock_pin {net} {
+    set path {}
+    while {![llength [$net getBTerms]]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "[$net getName] has no driver on its way to the clk pin" }
+        set inst [$driver getInst]
+        lappend path "[$inst getName] ([[$inst getMaster] getName])"
+        set input [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        if {$input eq "NULL"} { error "[$inst getName] has no clock input" }
+        set net $input
+    }
+    if {[[lindex [$net getBTerms] 0] getName] ne "clk"} { error "[$net getName] is not reached from the clk pin" }
+    return $path
+}
+
 set best {}
 foreach net [$block getNets] {
     if {![string match clknet_leaf_* [$net getName]]} continue
@@ -288,9 +307,14 @@ foreach net [$block getNets] {
 }
 if {$best eq ""} { error "no clk leaf reaches the clk pin through buffers alone" }
 lassign $best far leaf
+# a named clock driver replaces the search, to show that the check below fails on a gated net
+if {[info exists ::env(ECO1_CLOCK_DRIVER)]} {
+    set driver [instance $::env(ECO1_CLOCK_DRIVER)]
+    set leaf [pin_net $driver [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
+}
 foreach iterm $clock_pins { $iterm connect $leaf }
-set path [clock_path $leaf]
-if {![llength $path] || [lsearch -glob $path *ICG*] >= 0} { error "the path of [$leaf getName] passes a clock gate" }
+set path [path_to_clock_pin $leaf]
+if {[lsearch -glob $path *ICG*] >= 0} { error "the path of [$leaf getName] from the clk pin passes a clock gate: $path" }
 puts [format "eco1: clock gate on %s, %.1f um from its driver; path from clk: %s" [$leaf getName] \
     [expr {$far / double($dbu)}] [join [lreverse $path] " > "]]
 
@@ -393,22 +417,26 @@ set eco_ends {}
 dict for {name inst} $added {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK}} {
-            lappend eco_ends "$name/[[$iterm getMTerm] getName]"
+            lappend eco_ends "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
 }
 for {set bit 0} {$bit < 16} {incr bit} {
-    lappend eco_ends "u_axi_regs.s_axi_rdata\[$bit\]\$_DFF_P_/D"
+    lappend eco_ends "[[instance "u_axi_regs.s_axi_rdata\[$bit\]\$_DFF_P_"] getName]/D"
 }
-lappend eco_ends {u_axi_regs.read_error$_DFFE_PP_/D} {u_axi_regs.write_error$_DFFE_PP_/D}
+foreach register {{u_axi_regs.read_error$_DFFE_PP_} {u_axi_regs.write_error$_DFFE_PP_}} {
+    lappend eco_ends "[[instance $register] getName]/D"
+}
 lappend eco_ends "[$next getName]/SI"
+foreach end $eco_ends {
+    if {![llength [get_pins -quiet $end]]} { error "the timer finds no pin $end" }
+}
 
 proc eco_misses {} {
     set hold {}
     set setup {}
     foreach end $::eco_ends {
-        set pin [get_pins -quiet $end]
-        if {![llength $pin]} continue
+        set pin [get_pins $end]
         foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 -slack_max $::hold_target] {
             dict set hold $end [sta::time_sta_ui [$path slack]]
         }
