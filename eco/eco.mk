@@ -29,6 +29,11 @@ eco1-sources: $(ECO_SOURCES)/.patched
 eco1-model-check: eco1-sources
 	cd $(ECO_SOURCES) && python3 model/test_model.py
 
+# what CI runs for release 1.1
+.PHONY: eco1-ci
+eco1-ci: eco1-model-check
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/$(ECO_NAME)-ci
+
 eco1-test: eco1-model-check
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(ECO_NAME)-test
 

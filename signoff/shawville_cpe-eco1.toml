@@ -44,5 +44,23 @@ reason = "registers are 32-bit words at byte addresses, and address bits 1 and 0
 # the released routed layout is the start; only the change's cells and nets are new
 [frozen]
 start = "build/flow/results/asap7/shawville_cpe/eco/6_final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the change adds cells and routes their nets; netlist, logic and clock_tree change by design, and base_layers cannot hold since new cells need placement and wires"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the change adds logic, so netlist and logic differ by design; the new clock gate and its 16 flip-flops become sinks of the clk tree, so clock_tree differs; base_layers cannot hold, since the new cells need places and wires in the base layers"
+
+# The patched synthesis gives the change 86 cells in the new registers' cones and 46 gates extend the read data,
+# the responses and the decodes: 132, with room for about two hold buffers on each of the change's 34 register
+# inputs (16 new, 16 read data, two responses), which the released stage's 12 ps hold target may need.
+[[goal]]
+figure = "cells_added"
+max = 200
+
+# about 185 nets: the outputs of those 132 cells and about 53 released nets that gain or lose a pin (taps on 30
+# register outputs and the buffered eq_valid, 18 extended register inputs, scan enable, the clk leaf and the spliced
+# shift input); the bound leaves as many again for hold buffers and for neighbours that the router moves
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 0
