@@ -339,7 +339,7 @@ foreach iterm $scan_enable_pins {
 set chains {}
 set order_file [open $::env(ECO_CHAINS)]
 while {[gets $order_file line] >= 0} {
-    lassign $line chain name
+    lassign [split $line] chain name
     dict lappend chains $chain $name
 }
 close $order_file

@@ -143,11 +143,15 @@ ci-place: synth place
 
 # hand-off views: each timing view is written in a session of its own, with one corner loaded and no input driver,
 # because the driver's delay would otherwise be counted into every arc of the view
-HANDOFF = $(PROJECT_DIR)/build/handoff
-VIEW_SESSION = VIEW_ODB=$(FINAL)/6_final.odb VIEW_SPEF=$(FINAL)/6_final.spef VIEW_OUT=$(HANDOFF) $(LAYOUT_SHELL) flow/handoff_views.tcl
+HANDOFF ?= $(PROJECT_DIR)/build/handoff
+HANDOFF_LAYOUT ?= $(FINAL)
+HANDOFF_CHAINS ?= $(RESULTS)/scan_order.txt
+HANDOFF_PREREQUISITES ?= eco
+VIEW_SESSION = VIEW_ODB=$(HANDOFF_LAYOUT)/6_final.odb VIEW_SPEF=$(HANDOFF_LAYOUT)/6_final.spef VIEW_OUT=$(HANDOFF) \
+	$(LAYOUT_SHELL) flow/handoff_views.tcl
 
 .PHONY: handoff
-handoff: eco
+handoff: $(HANDOFF_PREREQUISITES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp constraints/func.sdc $(HANDOFF)/work/
@@ -162,10 +166,10 @@ handoff: eco
 	done
 	VIEW_CORNER=SS VIEW_KIND=lef VIEW_SDC=constraints/func.sdc $(VIEW_SESSION) > $(HANDOFF)/work/lef.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/work/lef.log; exit 1; }
-	cp $(FINAL)/6_final.gds $(HANDOFF)/shawville_cpe.gds
-	cp $(FINAL)/6_final.v $(HANDOFF)/shawville_cpe.v
-	cp $(FINAL)/6_final.spef $(HANDOFF)/shawville_cpe.spef
-	cp $(RESULTS)/scan_order.txt $(HANDOFF)/shawville_cpe_scan_order.txt
+	cp $(HANDOFF_LAYOUT)/6_final.gds $(HANDOFF)/shawville_cpe.gds
+	cp $(HANDOFF_LAYOUT)/6_final.v $(HANDOFF)/shawville_cpe.v
+	cp $(HANDOFF_LAYOUT)/6_final.spef $(HANDOFF)/shawville_cpe.spef
+	cp $(HANDOFF_CHAINS) $(HANDOFF)/shawville_cpe_scan_order.txt
 	ls -l $(HANDOFF)
 
 # the project's own checks on the layout of record, and the sign-off run on a layout rebuilt up to it

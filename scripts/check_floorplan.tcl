@@ -108,7 +108,7 @@ proc box_microns {box} {
     [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
 }
 
-check_main floorplan "" {
+check_main floorplan [check_arg PART] {
   set placed_def [check_input DEF build/flow/results/asap7/shawville_cpe/base/3_place.def]
   set floorplan_def [check_input FLOORPLAN_DEF build/flow/results/asap7/shawville_cpe/base/2_floorplan.def]
   set config [check_input CONFIG flow/config.mk]
@@ -164,8 +164,8 @@ check_main floorplan "" {
     }
   }
   set core_placed [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-  check_note [format "placed utilization %.2f%% (standard cells without taps, fill and decaps, plus macros, over the core)" \
-    [expr {100.0 * ($placed_cells + $placed_macros) / $core_placed}]]
+  check_note [format "%s utilization %.2f%% (standard cells without taps, fill and decaps, plus macros, over the core)" \
+    [check_arg PART placed] [expr {100.0 * ($placed_cells + $placed_macros) / $core_placed}]]
 
   # SRAM rows, columns and orientation
   set field_west ""
