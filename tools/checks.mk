@@ -18,6 +18,11 @@ CHECK_FUNC_SDC ?= constraints/func.sdc
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
 CHECK_SRAM_MODEL ?= $(firstword $(wildcard tb/models/fakeram7_256x256.sv) $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v)
 CHECK_FOURSTATE_SOURCES ?= -f rtl/files.f $(sort $(wildcard tb/models/*.sv) $(CHECK_SRAM_MODEL))
+CHECK_FOURSTATE_BENCH ?= tb/fourstate_tb.sv
+
+# An ECO adds flip-flops and cells after placement. Its final DEF, given here, is read in a second session, which
+# holds the chains and every other part of the floorplan check to the changed layout.
+CHECK_CHAIN_DEF ?=
 
 CHECK_MODELS = $(CHECK_BUILD)/models/asap7_cells.v
 
@@ -33,9 +38,13 @@ checks: check-floorplan check-through-bus check-slvt-share check-port-skew check
 
 check-floorplan:
 	@$(call check_session,$(CHECK_BUILD)/floorplan/check.log, \
-	  CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_CONFIG=$(CHECK_CONFIG), \
+	  CHECK_DEF=$(CHECK_PLACED_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_CONFIG=$(CHECK_CONFIG) \
+	  $(if $(CHECK_CHAIN_DEF),CHECK_PART=placed), \
 	  scripts/check_floorplan.tcl)
-	@$(call check_verdict,floorplan,$(CHECK_BUILD)/floorplan/check.log)
+	$(if $(CHECK_CHAIN_DEF),@$(call check_session,$(CHECK_BUILD)/floorplan/final.log, \
+	  CHECK_DEF=$(CHECK_CHAIN_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) CHECK_CONFIG=$(CHECK_CONFIG) CHECK_PART=final, \
+	  scripts/check_floorplan.tcl))
+	@$(call check_verdict,floorplan,$(CHECK_BUILD)/floorplan/check.log $(if $(CHECK_CHAIN_DEF),$(CHECK_BUILD)/floorplan/final.log))
 
 check-through-bus:
 	@$(call check_session,$(CHECK_BUILD)/through_bus/check.log,CHECK_NETLIST=$(CHECK_BUS_NETLIST), \
@@ -97,13 +106,13 @@ check-scan-flush: $(CHECK_MODELS)
 
 check-fourstate:
 	@mkdir -p $(CHECK_BUILD)/fourstate
-	@$(CHECK_SIMULATOR) --top fourstate_tb tb/fourstate_tb.sv $(CHECK_FOURSTATE_SOURCES) \
+	@$(CHECK_SIMULATOR) --top fourstate_tb $(CHECK_FOURSTATE_BENCH) $(CHECK_FOURSTATE_SOURCES) \
 	  > $(CHECK_BUILD)/fourstate/simulation.log 2>&1; echo "session exit $$?" >> $(CHECK_BUILD)/fourstate/simulation.log
 	@$(call check_verdict,fourstate,$(CHECK_BUILD)/fourstate/simulation.log)
 
 check-fourstate-netlist: $(CHECK_MODELS)
 	@mkdir -p $(CHECK_BUILD)/fourstate_netlist
-	@$(CHECK_SIMULATOR) -nospecify --top fourstate_tb tb/fourstate_tb.sv $(CHECK_BUS_NETLIST) -v $(CHECK_MODELS) \
+	@$(CHECK_SIMULATOR) -nospecify --top fourstate_tb $(CHECK_FOURSTATE_BENCH) $(CHECK_BUS_NETLIST) -v $(CHECK_MODELS) \
 	  -v $(CHECK_SRAM_MODEL) > $(CHECK_BUILD)/fourstate_netlist/simulation.log 2>&1; \
 	  echo "session exit $$?" >> $(CHECK_BUILD)/fourstate_netlist/simulation.log
 	@$(call check_verdict,fourstate,$(CHECK_BUILD)/fourstate_netlist/simulation.log)
