@@ -42,5 +42,5 @@ integration-figures-eco1:
 	$(MAKE) --no-print-directory -f tools/integration.mk integration-figures INTEGRATION_BUILD=$(ECO_INTEGRATION_BUILD) \
 	  INTEGRATION_RUN="$(ECO_INTEGRATION_RUN)" INTEGRATION_ODB=$(ECO_LAYOUT)/6_final.odb \
 	  INTEGRATION_SPEF=$(ECO_LAYOUT)/6_final.spef INTEGRATION_DEF=$(ECO_LAYOUT)/6_final.def \
-	  INTEGRATION_CHAINS=$(ECO_CHAINS) INTEGRATION_RECORD=$(ECO_INTEGRATION_RECORD) \
+	  INTEGRATION_CHAINS=$(ECO_CHAINS) INTEGRATION_RECORD=$(ECO_INTEGRATION_RECORD) INTEGRATION_RECORD_NAME=shawville_cpe-$(ECO_NAME) \
 	  INTEGRATION_SIGNOFF_REPORT="$(ECO_SIGNOFF_REPORT)"

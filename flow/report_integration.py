@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--record-name", default="shawville_cpe")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--signoff-report", default="")
     parser.add_argument("--out", required=True)
@@ -232,11 +233,11 @@ def main():
     # sign-off figures as last recorded, and from a sign-off report where one is given
     lines.append("sign-off figures")
     with open(args.record) as handle:
-        record = {row["figure"]: row["value"] for row in csv.DictReader(handle)}
+        record = {row["figure"]: row["value"] for row in csv.DictReader(handle) if row["name"] == args.record_name}
     for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns"):
         if figure not in record:
-            fail(f"{args.record} has no {figure}")
-        lines.append(f"record {args.record}: {figure} {record[figure]}")
+            fail(f"{args.record} has no {figure} of {args.record_name}")
+        lines.append(f"record {args.record} ({args.record_name}): {figure} {record[figure]}")
     with open(args.limits, "rb") as handle:
         limit = tomllib.load(handle)["limits"]["ir_drop_pct"]
     lines.append(f"static drop limit {limit}% per rail ({args.limits})")
