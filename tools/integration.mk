@@ -11,6 +11,7 @@ INTEGRATION_SPEF ?= $(INTEGRATION_RESULTS)/eco/6_final.spef
 INTEGRATION_DEF ?= $(INTEGRATION_RESULTS)/eco/6_final.def
 INTEGRATION_CHAINS ?= $(INTEGRATION_RESULTS)/base/scan_order.txt
 INTEGRATION_RECORD ?= runs/signoff.csv
+INTEGRATION_RECORD_NAME ?= shawville_cpe
 INTEGRATION_LIMITS ?= signoff/shawville_cpe.limits.toml
 INTEGRATION_SIGNOFF_REPORT ?= build/signoff/shawville_cpe/report.json
 
@@ -23,7 +24,7 @@ integration-figures:
 	@mkdir -p $(INTEGRATION_BUILD)
 	@rm -f $(INTEGRATION_BUILD)/*.part $(INTEGRATION_BUILD)/figures.txt $(INTEGRATION_BUILD)/layout.txt $(foreach session,$(INTEGRATION_SESSIONS),$(INTEGRATION_BUILD)/$(session).txt)
 	$(INTEGRATION_PYTHON) flow/report_integration.py --run "$(INTEGRATION_RUN)" --def $(INTEGRATION_DEF) \
-	  --chains $(INTEGRATION_CHAINS) --record $(INTEGRATION_RECORD) --limits $(INTEGRATION_LIMITS) \
+	  --chains $(INTEGRATION_CHAINS) --record $(INTEGRATION_RECORD) --record-name $(INTEGRATION_RECORD_NAME) --limits $(INTEGRATION_LIMITS) \
 	  --signoff-report "$(INTEGRATION_SIGNOFF_REPORT)" --out $(INTEGRATION_BUILD)/layout.txt
 	@for session in $(INTEGRATION_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; chains=; \
