@@ -30,3 +30,14 @@ doc/placement.png: $(FINAL)/6_final.def flow/placement_image.tcl $(PICTURE_DIR)/
 # congestion of the global route, from the grid that the router stored
 doc/congestion.png: $(PICTURE_DIR)/congestion_grid.txt flow/congestion_image.py
 	$(PICTURE_PYTHON) flow/congestion_image.py $< $@ $(PICTURE_WIDTH)
+
+# release 1.1 change on the layout of its ECO stage, from the stage's own change list
+ECO1_IMAGE_DEF = $(FLOW_DIR)/results/asap7/shawville_cpe/eco1/6_final.def
+ECO1_IMAGE_CHANGE = $(FLOW_DIR)/reports/asap7/shawville_cpe/eco1/eco1_change.txt
+.PHONY: picture-eco1
+picture-eco1: doc/eco1.png
+doc/eco1.png: $(ECO1_IMAGE_DEF) $(ECO1_IMAGE_CHANGE) flow/eco1_image.tcl $(PICTURE_DIR)/eco1_image_gui.tcl
+	IMAGE_DEF=$< IMAGE_CHANGE=$(ECO1_IMAGE_CHANGE) IMAGE_FILE=$(PROJECT_DIR)/$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
+		$(PICTURE_SHELL) $(PICTURE_DIR)/eco1_image_gui.tcl \
+		> $(PICTURE_DIR)/eco1_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/eco1_image.log; exit 1; }
+	grep '^eco1 picture' $(PICTURE_DIR)/eco1_image.log
