@@ -72,21 +72,43 @@ ECO1_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(ECO_NAME)
 ECO1_STAMP = $(FLOW_DIR)/$(ECO_NAME).inputs
 $(ECO1_STAMP): $(ECO_BUILD)/cone.tcl FORCE
 	mkdir -p $(dir $@)
-	{ sha256sum $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(RESULTS)/scan_order.txt $(ECO_BUILD)/cone.tcl flow/eco1.tcl \
-		flow/sram_pin_ends.tcl flow/route_layers.tcl constraints/flow.sdc; \
+	{ sha256sum $(FINAL)/6_final.odb $(RESULTS)/scan_order.txt $(ECO_BUILD)/cone.tcl flow/eco1.tcl flow/eco1_route.tcl \
+		flow/eco1_splice.py flow/eco1_finish.tcl flow/route_layers.tcl constraints/flow.sdc; \
 		echo 'FILL=$(FILL) $(STAGE_SETTINGS)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The stage's sessions: the change made and placed (flow/eco1.tcl), its nets routed with every other net held
+# (flow/eco1_route.tcl), then timing at the change's ends (flow/eco1_finish.tcl), which either ends the stage or
+# adds hold buffers whose nets go round once more.
+ECO1_SETTINGS = ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc RESULTS_DIR=$(ECO1) REPORTS_DIR=$(ECO1_REPORTS) \
+	PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 $(ECO1)/6_final.gds: $(ECO1_STAMP)
 	rm -rf $(ECO1) $(FLOW_DIR)/logs/asap7/shawville_cpe/$(ECO_NAME) $(ECO1_REPORTS)
 	mkdir -p $(ECO1) $(ECO1_REPORTS)
-	ECO_ODB=$(FINAL)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(FINAL)/6_final.spef \
-		ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl ECO_CHAINS=$(RESULTS)/scan_order.txt \
-		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-		RESULTS_DIR=$(ECO1) REPORTS_DIR=$(ECO1_REPORTS) PROJECT_DIR=$(PROJECT_DIR) \
-		DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
-		$(LAYOUT_SHELL) flow/eco1.tcl > $(ECO1)/eco1.log 2>&1 || { tail -20 $(ECO1)/eco1.log; exit 1; }
+	$(ECO1_SETTINGS) ECO_ODB=$(FINAL)/6_final.odb ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl \
+		ECO_CHAINS=$(RESULTS)/scan_order.txt $(LAYOUT_SHELL) flow/eco1.tcl > $(ECO1)/eco1.log 2>&1 \
+		|| { tail -20 $(ECO1)/eco1.log; exit 1; }
 	grep '^eco1' $(ECO1)/eco1.log
+	for round in 1 2 3; do \
+		clear=; \
+		for try in 1 2 3 4; do \
+			ECO_ROUTE_DEF=$(ECO1)/eco1_$$round.def ECO_ROUTE_NETS=$(ECO1)/eco1_$$round.nets \
+				ECO_ROUTE_OUT=$(ECO1)/eco1_$${round}_routed REPORTS_DIR=$(ECO1_REPORTS) ECO_ROUTE_CLEAR="$$clear" \
+				$(LAYOUT_SHELL) flow/eco1_route.tcl > $(ECO1)/eco1_route_$$round.log 2>&1 && break; \
+			blocked=$$(sed -n 's|.*DRT-0073\] No access point for \([^/]*\)/.*|\1|p' $(ECO1)/eco1_route_$$round.log); \
+			[ -n "$$blocked" ] && [ $$try -lt 4 ] || { tail -20 $(ECO1)/eco1_route_$$round.log; exit 1; }; \
+			echo "eco1 route $$round: no way into a pin of $$blocked, tried again with the nets over it free"; \
+			clear="$$clear $$blocked"; \
+		done; \
+		grep '^eco1' $(ECO1)/eco1_route_$$round.log; \
+		$(ECO1_SETTINGS) ECO1_DEF=$(ECO1)/eco1_$${round}_routed.def ECO1_ROUND=$$round \
+			$(LAYOUT_SHELL) flow/eco1_finish.tcl > $(ECO1)/eco1_finish_$$round.log 2>&1 \
+			|| { tail -20 $(ECO1)/eco1_finish_$$round.log; exit 1; }; \
+		grep '^eco1' $(ECO1)/eco1_finish_$$round.log; \
+		[ -f $(ECO1)/eco1_$$((round + 1)).def ] || break; \
+	done
+	test -f $(ECO1)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
 	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
 	cp $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def $(ECO1)/
@@ -116,11 +138,8 @@ ECO1_FAULT = $(PROJECT_DIR)/$(ECO_BUILD)/fault-clock-path
 eco1-fault-clock-path: $(ECO_BUILD)/cone.tcl
 	rm -rf $(ECO1_FAULT)
 	mkdir -p $(ECO1_FAULT)
-	ECO_ODB=$(FINAL)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(FINAL)/6_final.spef \
-		ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl ECO_CHAINS=$(RESULTS)/scan_order.txt \
-		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules RESULTS_DIR=$(ECO1_FAULT) REPORTS_DIR=$(ECO1_FAULT) \
-		PROJECT_DIR=$(PROJECT_DIR) DONT_USE_CELLS="$(DONT_USE)" FILL_CELLS="$(FILL)" \
-		ECO1_CLOCK_DRIVER=u_core_status.u_symbol_gate.u_icg \
+	$(ECO1_SETTINGS) RESULTS_DIR=$(ECO1_FAULT) REPORTS_DIR=$(ECO1_FAULT) ECO_ODB=$(FINAL)/6_final.odb \
+		ECO_CONE=$(PROJECT_DIR)/$(ECO_BUILD)/cone.tcl ECO_CHAINS=$(RESULTS)/scan_order.txt ECO1_CLOCK_DRIVER=u_core_status.u_symbol_gate.u_icg \
 		$(LAYOUT_SHELL) flow/eco1.tcl > $(ECO1_FAULT)/eco1.log 2>&1; \
 		status=$$?; grep -h "passes a clock gate" $(ECO1_FAULT)/eco1.log; \
 		if [ $$status -ne 0 ] && grep -q "passes a clock gate" $(ECO1_FAULT)/eco1.log; \

@@ -17,7 +17,6 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(PROJECT_DIR)/flow/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $::env(ECO_SPEF)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -71,7 +70,6 @@ foreach inst [$block getInsts] { dict set released_insts [$inst getName] [$inst 
 set released_nets [lmap net [$block getNets] { $net getName }]
 set before [net_signatures]
 remove_fillers
-global_route -start_incremental
 
 # cells of the new registers' fan-in cones, from the patched synthesis
 source $::env(ECO_CONE)
@@ -385,34 +383,7 @@ puts "eco1: 16 flip-flops spliced into chain $splice_chain between [$previous ge
 
 global_connect
 
-# routes of every new net and of every net whose pins changed
-proc reroute {before} {
-    set after [net_signatures]
-    set touched {}
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$::block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend touched $name
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1
-    return $touched
-}
-set rerouted [reroute $before]
-puts "eco1: [llength $rerouted] nets routed again"
-
-# timing of the change on extracted wires: hold is repaired to the released stage's 12 ps at the change's own
-# ends only, since every released end already meets it
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco1_extracted.spef
-    read_spef $::env(RESULTS_DIR)/eco1_extracted.spef
-    file delete $::env(RESULTS_DIR)/eco1_extracted.spef
-}
-extract
-set hold_target 12.0
+# the change's own ends, at which its timing is judged
 set eco_ends {}
 dict for {name inst} $added {
     foreach iterm [$inst getITerms] {
@@ -432,79 +403,22 @@ foreach end $eco_ends {
     if {![llength [get_pins -quiet $end]]} { error "the timer finds no pin $end" }
 }
 
-proc eco_misses {} {
-    set hold {}
-    set setup {}
-    foreach end $::eco_ends {
-        set pin [get_pins $end]
-        foreach path [find_timing_paths -to $pin -path_delay min -group_path_count 1 -slack_max $::hold_target] {
-            dict set hold $end [sta::time_sta_ui [$path slack]]
-        }
-        foreach path [find_timing_paths -to $pin -path_delay max -group_path_count 1 -slack_max 0] {
-            dict set setup $end [sta::time_sta_ui [$path slack]]
-        }
-    }
-    list $hold $setup
+# The change's nets are routed in a session of their own, in which every other net is held (flow/eco1_route.tcl),
+# so this session ends with the design unrouted where it changed: the new nets and those whose pins changed.
+set touched {}
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched $name
 }
-
-proc report_misses {when} {
-    lassign [eco_misses] hold setup
-    set setup_all [find_timing_paths -path_delay max -group_path_count 100000 -slack_max 0]
-    set worst_hold [expr {[dict size $hold] ? [tcl::mathfunc::min {*}[dict values $hold]] : "none"}]
-    puts "eco1 $when: [dict size $hold] of [llength $::eco_ends] change ends under the hold target (worst $worst_hold ps),\
-        [dict size $setup] change ends and [llength $setup_all] ends in all missing setup"
-    list $hold $setup
+write_def $::env(RESULTS_DIR)/eco1_1.def
+proc write_list {file names} {
+    set out [open $file w]
+    puts $out [join $names \n]
+    close $out
 }
-
-set hold_buffers 0
-lassign [report_misses "after the first route"] hold setup
-if {[dict size $setup]} { error "the change misses setup at [dict keys $setup]" }
-if {[dict size $hold]} {
-    set before [net_signatures]
-    remove_fillers
-    global_route -start_incremental
-    for {set round 0} {$round < 6 && [dict size $hold]} {incr round} {
-        foreach end [dict keys $hold] {
-            set pin [get_pins $end]
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
-                -location [lmap value [centre $inst] { expr {$value / double($dbu)} }] \
-                -buffer_name eco1_hold -net_name eco1_hold
-            incr hold_buffers
-        }
-        estimate_parasitics -placement
-        lassign [eco_misses] hold setup
-    }
-    set movable {}
-    foreach inst [$block getInsts] {
-        if {[string match eco1_hold* [$inst getName]]} { dict set movable [$inst getName] $inst }
-    }
-    legalize $movable
-    global_connect
-    set rerouted [lsort -unique [concat $rerouted [reroute $before]]]
-    extract
-    lassign [report_misses "after hold repair"] hold setup
-}
-puts "eco1: $hold_buffers hold buffers"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-source [file join [file dirname [info script]] sram_pin_ends.tcl]
-
-# record of the change
-set record [open $::env(REPORTS_DIR)/eco1_change.txt w]
-set added_names [lsort [lmap inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $released_insts $name] || [string match FILLER_* $name]} continue
-    set name
-}]]
-puts $record "cells added [llength $added_names]"
-foreach name $added_names { puts $record "  $name [[[$block findInst $name] getMaster] getName]" }
-puts $record "nets routed again [llength $rerouted]"
-foreach name $rerouted { puts $record "  $name" }
-close $record
-puts "eco1: [llength $added_names] cells added, [llength $rerouted] nets routed again"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_list $::env(RESULTS_DIR)/eco1_1.nets $touched
+write_list $::env(RESULTS_DIR)/eco1_added.txt [lmap inst [dict values $added] { $inst getName }]
+write_list $::env(RESULTS_DIR)/eco1_ends.txt $eco_ends
+puts "eco1: [dict size $added] cells added, [llength $touched] nets to route"
