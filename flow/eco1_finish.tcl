@@ -22,6 +22,10 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(PROJECT_DIR)/flow/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# a design read from DEF has no supply rules, which the released grid script gave
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(ECO1_ROUND)
