@@ -63,8 +63,9 @@ proc net_signatures {} {
     return $signatures
 }
 
-# timing of the change on extracted wires: hold is repaired to the released stage's 12 ps at the change's own
-# ends only, since every released end already meets it
+# Hold is judged on extracted wires at the change's own ends only, since every released end already meets the
+# released stage's 12 ps. The target is 13 ps, because sign-off's extraction read the change's shift path into
+# a new flip-flop at 11.9 ps where this one read 12, and the change should not lower release 1.0's 12.7 ps at FF.
 set eco_ends [read_list $::env(RESULTS_DIR)/eco1_ends.txt]
 foreach end $eco_ends {
     if {![llength [get_pins -quiet $end]]} { error "the timer finds no pin $end" }
@@ -73,7 +74,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco1_$round.spef
 read_spef $::env(RESULTS_DIR)/eco1_$round.spef
-set hold_target 12.0
+set hold_target 13.0
 
 proc eco_misses {} {
     set hold {}
