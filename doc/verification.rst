@@ -116,3 +116,56 @@ Limits of the bench
   takes samples only in the drained slots.
 * A read follows a write by at least 16 cycles, since the interface gives no
   latency for a clear to reach the core, and 96 quiet cycles count as idle.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is ``eco/tb.patch`` on the released bench, applied
+with the RTL, model and case patches to the copy in ``build/eco1/src``. It
+keeps the twelve runs and adds the INPUT_STALLS cases to five of them. Every
+read of 0x018 is compared with the bench's own count of stall cycles, kept
+from ``eq_valid`` and ``eq_ready`` at the ports from the first cycle after the
+registered core reset is released, saturating at 65,535 and cleared by a core
+reset. After a CLEAR_COUNTERS write the clear may reach the core up to 16
+cycles later, so stalls in that window give a range, not one figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - INPUT_STALLS cases (release 1.1)
+   * - ``buffer_full``
+     - a 100-cycle stall with the buffer full and no burst opening reads
+       exactly 100 more (design review ER-2); four stall episodes reach
+       65,534, one more cycle 65,535, and 1,000 more leave it there
+   * - ``registers``
+     - counts of 0x155 and 0x2AA, OKAY with bits 31:16 at 0, writes ignored
+       with OKAY, the neighbouring addresses and the other counters unchanged
+   * - ``core_reset``
+     - three core resets with ``eq_valid`` high before, at and without the
+       release (ER-3); the count restarts from the first cycle after release
+   * - ``axi_reset``
+     - an AXI reset in the middle of a 60-cycle stall leaves the count, which
+       reads exactly 60 more
+   * - ``crossings``
+     - one stall cycle swept from 2 cycles before a clear to 16 after it, each
+       result 0 or 1 and stepping once; a clear during a stall at saturation
+
+The twelve runs take 7.2 s in all in the sign-off command's simulation,
+against 3.9 s for release 1.0's bench. Coverage of the patched RTL is 99.32%
+of lines and 99.16% of branches, and 29 of the sign-off command's 30 mutants
+are caught (18 of 20 in control logic). The three survivors are those of
+release 1.0 in the phase unit. None of the mutants that the command drew fell
+in the counter or its read path, so 22 were made by hand in scratch copies
+(``eq_ready`` inverted or ignored, the reset or clear term of the clock
+gate's enable lost, no or early saturation, a stall winning over the clear,
+an increment of 2, address bits flipped, 0x018 unmapped, read bits stuck).
+All 22 are caught. The one without the reset term in the gate's enable first
+survived, and a core reset with ``eq_valid`` low was added to the
+``core_reset`` run for it.
+
+That a clear wins over a stall in the same cycle cannot be seen exactly at
+the ports, since the interface gives no latency for the clear. A design that
+applies the clear one cycle earlier and counts that cycle's stall also passes
+the sweep. With the released RTL ``eq_ready`` is high in the first cycle after
+a core reset, so that cycle is never seen as a stall.
