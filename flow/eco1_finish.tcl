@@ -64,8 +64,9 @@ proc net_signatures {} {
 }
 
 # Hold is judged on extracted wires at the change's own ends only, since every released end already meets the
-# released stage's 12 ps. The target is 13 ps, because sign-off's extraction read the change's shift path into
-# a new flip-flop at 11.9 ps where this one read 12, and the change should not lower release 1.0's 12.7 ps at FF.
+# released stage's 12 ps. The target is 15 ps, because sign-off read the change's shift path into a new
+# flip-flop 1.7 ps below this session (11.9 against 13.6 ps, all of it in the capture clock's wires), and the
+# change should not lower release 1.0's 12.7 ps at FF.
 set eco_ends [read_list $::env(RESULTS_DIR)/eco1_ends.txt]
 foreach end $eco_ends {
     if {![llength [get_pins -quiet $end]]} { error "the timer finds no pin $end" }
@@ -74,7 +75,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco1_$round.spef
 read_spef $::env(RESULTS_DIR)/eco1_$round.spef
-set hold_target 13.0
+set hold_target 15.0
 
 proc eco_misses {} {
     set hold {}
