@@ -30,10 +30,11 @@ export CTS_ARGS = -max_skew 10 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L 
 
 # the routed netlist, after the final stage
 # The netlists are written into a folder of their own, since the final stage's 6_final.v is what make handoff copies.
-EQUIVALENCE_FINAL_NETLISTS = $(PROJECT_DIR)/build/flow/equivalence-final-netlists
+EQUIVALENCE_FINAL_NETLISTS ?= $(PROJECT_DIR)/build/flow/equivalence-final-netlists
+EQUIVALENCE_FINAL_DIR ?= equivalence-final
 equivalence-final:
 	mkdir -p $(EQUIVALENCE_FINAL_NETLISTS)
 	VIEW_ODB=$(FINAL)/6_final.odb VIEW_STEM=$(EQUIVALENCE_FINAL_NETLISTS)/6_final VIEW_KEEP_DEF=1 VIEW_NETLIST=1 \
 		$(LAYOUT_SHELL) flow/write_views.tcl > $(EQUIVALENCE_FINAL_NETLISTS)/6_final.views.log 2>&1
 	$(MAKE) --no-print-directory -f flow/flow.mk equivalence EQUIVALENCE_NETLIST=$(EQUIVALENCE_FINAL_NETLISTS)/6_final_functional.v \
-		EQUIVALENCE_DIR=$(shell mkdir -p build/flow && realpath build/flow)/equivalence-final
+		EQUIVALENCE_DIR=$(shell mkdir -p build/flow && realpath build/flow)/$(EQUIVALENCE_FINAL_DIR)
