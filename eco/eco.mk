@@ -144,3 +144,9 @@ eco1-fault-clock-path: $(ECO_BUILD)/cone.tcl
 		status=$$?; grep -h "passes a clock gate" $(ECO1_FAULT)/eco1.log; \
 		if [ $$status -ne 0 ] && grep -q "passes a clock gate" $(ECO1_FAULT)/eco1.log; \
 		then echo "fault clock_path: seen"; else echo "fault clock_path: not seen"; exit 1; fi
+
+# the routed netlist of the change against the patched RTL, as equivalence-final does for release 1.0
+.PHONY: equivalence-eco1
+equivalence-eco1:
+	$(MAKE) --no-print-directory -f flow/flow.mk equivalence-final FINAL=$(ECO1) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+		EQUIVALENCE_FINAL_NETLISTS=$(PROJECT_DIR)/build/flow/equivalence-eco1-netlists EQUIVALENCE_FINAL_DIR=equivalence-eco1
