@@ -15,3 +15,19 @@ shawville_cpe,setup_slack_ns,0.027754
 shawville_cpe,synth_cells,48835
 shawville_cpe,timed_endpoints,57524
 shawville_cpe,wire_length_um,708437
+shawville_cpe-eco1,bench_full_rate_end_ns,20934
+shawville_cpe-eco1,bench_ptrs_latency_cycles,32
+shawville_cpe-eco1,bench_symbol_cycles,792
+shawville_cpe-eco1,bench_through_cycles,2
+shawville_cpe-eco1,cell_area_um2,9731.38
+shawville_cpe-eco1,core_area_um2,59167.2
+shawville_cpe-eco1,die_area_um2,60222.6
+shawville_cpe-eco1,excepted_endpoints,0
+shawville_cpe-eco1,exceptions,2
+shawville_cpe-eco1,hold_slack_ns,0.012734
+shawville_cpe-eco1,period_ns,0.941
+shawville_cpe-eco1,power_mw,86.3464
+shawville_cpe-eco1,setup_slack_ns,0.027717
+shawville_cpe-eco1,synth_cells,48615
+shawville_cpe-eco1,timed_endpoints,57590
+shawville_cpe-eco1,wire_length_um,709821
