@@ -10,6 +10,70 @@ the north. Each copy takes the equalizer stream and its configuration on the
 west edge, sends the derotated stream from the east edge, and carries the
 precoder's antenna-sample bus from its south edge to its north edge.
 
+Release 1.1
+-----------
+
+Release 1.1 is the same macro with one more read-only register, INPUT_STALLS
+at 0x018 (Shawville-CPE interface, Registers), added by a functional ECO on
+release 1.0's routed database (Shawville-CPE run records, release 1.1 ECO).
+Every other section of these notes holds for release 1.1 except where this
+section says otherwise. The figures below come from ``make
+integration-figures-eco1`` on the layout of the ECO stage (run ``eco1``, DEF
+SHA-256 ``85658ceff728...``) and from its sign-off run, which read the same
+layout.
+
+The outline, every pin, the pin order, the supply straps and pins, the port
+budgets and both sets of constraints are release 1.0's. The LEF lists the same
+pins and shapes as release 1.0's, with its two supply pins in another order.
+
+.. list-table:: What release 1.1 changed for the top (run ``eco1``, SS, functional constraints, router's timer)
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1
+   * - 0x018
+     - SLVERR
+     - INPUT_STALLS, OKAY
+   * - chain 12
+     - 830 flip-flops
+     - 846 flip-flops, not inverting
+   * - chain order file
+     - ``base/scan_order.txt``
+     - ``eco1/scan_order.txt``
+   * - equalizer inputs, least setup slack beyond the budget
+     - 174.0 ps
+     - 126.3 ps
+   * - ``eq_ready``, setup slack beyond the budget
+     - 275.8 ps
+     - 252.7 ps
+   * - AXI outputs, least setup slack beyond the budget
+     - 541.4 ps
+     - 528.4 ps
+   * - ``clk`` insertion, earliest flip-flop (early)
+     - 282.4 ps
+     - 279.8 ps
+   * - power on the workload (sign-off)
+     - 86.34 mW
+     - 86.35 mW
+   * - setup and hold slack (sign-off)
+     - +27.8 ps, +12.7 ps at FF
+     - +27.7 ps, +12.7 ps at FF
+
+``eq_valid`` now also drives the stall counter through its input buffer, and
+``eq_ready``'s register drives it too, which costs those ports the slack
+above. No hold slack at the ports fell by more than 1 ps. The
+new paths from the ``clk`` counter into the AXI read data are timed like
+those of the other counters, and the worst ``axi_clk`` setup path at SS is
+now one of them (318.2 ps against 420.9 ps).
+
+The 16 new flip-flops are on chain 12, after the estimate counter's bit 6
+(``u_core_status.estimate_count\[6\]$_DFF_P_``), and every later bit of that
+chain moves by 16 places. ``make handoff-eco1`` copies the chain order file of
+the ECO's database to ``build/handoff-eco1/shawville_cpe_scan_order.txt``,
+and the integration figures follow every hop of every chain of release 1.1
+in its final database.
+
 Figures
 -------
 

@@ -1,5 +1,45 @@
-Shawville-CPE release 1.0
-=========================
+Shawville-CPE release note
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, INPUT_STALLS at 0x018, which counts
+the ``clk`` cycles in which ``eq_valid`` is high and ``eq_ready`` is low,
+saturating at 65,535 (Shawville-CPE interface, Registers). It was made as a
+functional ECO on the routed database of release 1.0: 174 cells were added,
+no released cell was moved, resized or removed, and only the new nets, the
+55 released nets whose pins changed and 7 released nets whose wires the new
+cells' metal crossed were routed again (Shawville-CPE run records, release 1.1 ECO). Its layout is
+built by ``make eco1`` and signed off by ``make signoff-eco1``, which gave
+SIGNOFF PASS with every own check passing. The commit of the release and the
+run that signed it off are named in the README.
+
+What changed for the top:
+
+* Address 0x018 reads INPUT_STALLS in bits 15:0 and answers OKAY to reads
+  and writes. In release 1.0 it answered SLVERR.
+* The final netlist, SPEF, GDS and timing views are new. The timing views
+  differ from release 1.0's by the change's small loads on existing nets.
+* Chain 12 holds 846 flip-flops, 16 more than in release 1.0, and the new
+  flip-flops follow the estimate counter's bit 6 in it. The chain order file
+  of the hand-off is new, and every pattern bit after that place on chain 12
+  moves by 16. The chain still shifts its bits out without inversion.
+* Power on the workload is the same to 0.01 mW (86.35 mW).
+
+What did not change: the outline, every pin's place, layer and shape, the pin
+order, the supply straps and pins (the LEF lists the same pins and shapes,
+with its two supply pins in another order), the port budgets, both modes and
+their constraints (the SDC files are byte for byte release 1.0's), the clock
+plan and every other register.
+
+``make handoff-eco1`` builds the views of release 1.1 into
+``build/handoff-eco1/`` as ``make handoff`` does for release 1.0, and
+``make check-views-eco1`` holds them to the changed layout. It fails on the
+same single arc as release 1.0 (see below).
+
+Release 1.0
+-----------
 
 Release 1.0 is the hard macro of the layout of record ``closure``: 245.376 by
 245.430 um, eight 256x256 SRAMs, 63,188 placed cells, closed at 941 ps at SS
@@ -10,7 +50,7 @@ records, closure). The commit of the release and the run that signed it off
 are named in the README.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` builds the views from the layout of record into
 ``build/handoff/`` after ``make signoff`` has built that layout, and from
@@ -47,7 +87,7 @@ failing on damaged copies of the views. The top owner's notes are in the
 Shawville-CPE integration notes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAM has a typical timing view only, used at SS and at FF with a 10%
   derate. Every figure of a path through an SRAM, and the timing views at the

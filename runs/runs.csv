@@ -20,3 +20,5 @@ core-via-rows,GDS and ECO and full sign-off,4,66434,32467,29.6,0.0,5.6,4,0,runs/
 reference-build,GDS and ECO,4,66434,32467,22.1,0.0,6.4,4,0,runs/closure.rst
 leaf-order,GDS and ECO and sign-off of slack,4,63188,32276,27.8,0.0,12.7,7,,runs/closure.rst
 closure,clean make signoff with the release bars,4,63188,32276,27.8,0.0,12.7,7,0,runs/closure.rst
+eco1-first,release 1.1 ECO on closure with the router free and sign-off without drc,4,63352,,28.1,0.0,12.4,,,runs/eco1.rst
+eco1,release 1.1 ECO on closure with only the change routed and full sign-off,4,63362,32295,27.7,0.0,12.7,,0,runs/eco1.rst
