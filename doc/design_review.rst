@@ -155,8 +155,8 @@ Release 1.1 review
 ------------------
 
 The plan of release 1.1, the input stall counter made as a functional ECO on
-the layout of release 1.0, was reviewed by a reviewer who had no part in it,
-with the requirements, the plan and the released documents and RTL.
+the layout of release 1.0, was reviewed in the same way, against the
+requirements, the plan and the released documents and RTL.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,9 @@ with the requirements, the plan and the released documents and RTL.
      - minor
      - The chain order, the scan flush and the chain checks are taken from
        the ECO's database.
-     - scan flush and chain balance on the ECO netlist
+     - scan flush and chain balance on the ECO netlist (``make
+       checks-eco1``), and the chain order of the ECO's database in
+       ``make handoff-eco1``
    * - ER-5
      - The testbench has twelve runs, the limit, and its watchdog ends a
        stall after 20,000 cycles, so saturation at 65,535 needs several stall
