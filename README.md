@@ -12,14 +12,97 @@ stages. Configuration and status sit behind AXI4-Lite.
 
 <img src="doc/layout.png" width="520" alt="Layout of record: eight SRAMs in two rows of four, the strips and channels, and both through-bus stages in their bands along the south and north edges">
 
-The picture shows the layout of record (run `closure`) without its wires,
-drawn by `make picture`. `doc/floorplan.rst` also shows its placement by unit,
-and `runs/global-route.rst` its congestion map.
+The picture shows release 1.0's layout of record (run `closure`) without its
+wires, drawn by `make picture`; release 1.1 changes it only in the west strip
+(`doc/eco1.png`). `doc/floorplan.rst` also shows its placement by unit, and
+`runs/global-route.rst` its congestion map.
+
+## Release 1.1
+
+This commit of main is release 1.1. It adds one read-only register,
+INPUT_STALLS at 0x018, which counts the `clk` cycles in which `eq_valid` is
+high and `eq_ready` is low, saturating at 65,535. Nothing else changes for
+the top: ports, pins, outline, budgets, modes and every other register are
+release 1.0's. The change was made as a functional ECO on release 1.0's routed
+database, which make rebuilds from the same committed files. The RTL, model,
+case and bench changes are patches in `eco/`, applied to a copy, so `rtl/`,
+`tb/` and `model/` stay as released.
+
+Its layout and figures come from commit `1178e81`. `make signoff-eco1
+SIGNOFF_FLAGS=--release`, run once from a clean checkout of that commit with
+`build/` empty, rebuilt release 1.0 to a DEF with the SHA-256 of the
+signed-off one (`7e4369e2...`), ran the ECO stage and the sign-off of
+`signoff/shawville_cpe-eco1.toml`, and gave **SIGNOFF PASS** under the release
+bars (30 checks passed, 4 not applicable), with all eight of the project's own
+checks passing on the ECO layout. It took 36 minutes. In the same checkout
+`make signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF PASS for release 1.0
+again (29 passed, 5 not applicable), with its own checks passing. The commits
+after `1178e81` change documents and the wording of an open item only. The
+record of the ECO is `runs/eco1.rst`, and the release note, with what changed
+for the top owner, is `doc/release.rst`.
+
+<img src="doc/eco1.png" width="260" alt="The west strip of release 1.1 around the added cells: the counter's flip-flops and clock gate, the other added cells and the nets routed again">
+
+| target | specification | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| setup | 941 ps at SS, 30 ps uncertainty, 5% OCV | +27.7 ps (func, SS) | +27.8 ps | sign-off |
+| hold | 10 ps uncertainty, at SS and FF | +39.2 ps at SS, +12.7 ps at FF, both modes | same | sign-off |
+| output hold | at SS and FF | +23.4 ps at FF (`s_axi_rdata[9]`) | +23.5 ps | sign-off |
+| frozen layout | pins, pin order, outline, placement of every released cell | no change; 174 cells added, 0 removed, resized or moved | | sign-off `frozen` |
+| change size | goals derived from the patched synthesis: at most 200 cells and 400 nets | 174 cells added, 236 nets routed again | | sign-off `goals` |
+| accumulator loop, on its own | one cycle | setup +44.3 ps at SS, hold +14.2 ps at FF | same | `acc_loop_slack` |
+| port-register skew | within 30 ps of the mean | 17.8 ps at SS, 13.0 ps at FF (`clk`) | same | `port_skew` |
+| clock-pin slew | under 60 ps at SS | 55.5 ps, worst of 15,417 tree pins | 55.5 ps of 15,399 | `clock_slew` |
+| IR drop | at most 3% per rail | 1.10% VDD, 1.09% VSS | same | sign-off |
+| DRC, LVS, routing | clean | pass, stock-rule markers only, 18 of the 21 windows that the change touches read over five draws; LVS pass; 0 router violations | pass | sign-off |
+| through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; 2 cycles in the bench | same | bench, `through_bus` |
+| symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
+| cells | about 50,000 (ceiling 100,000) | 48,615 synthesized, 63,362 placed | 48,835, 63,188 | sign-off |
+| SLVT share | at most 32% of cells | 0% | 0% | `slvt_share` |
+| scan | 16 chains, chain 15 on `axi_clk`, within 5% | chains of 829 to 846, one of 448 on `axi_clk`; flush passes | 829 to 830 | `floorplan`, `scan_flush` |
+| four-state | no control output unknown after reset | 12 controls known for 389 cycles | same | `fourstate` |
+| bench time | under 40 s | 7.1 s for the twelve runs | 3.9 s | sign-off |
+| power | no limit | 86.35 mW on the workload | 86.34 mW | sign-off |
+
+The release 1.1 figures come from the sign-off run with `--record` on the
+layout of the ECO stage (DEF SHA-256 `85658ceff728...`), which the clean run
+rebuilt byte for byte, and from the own checks on that layout. The release
+1.0 column repeats the section below.
+
+What is closed for release 1.1: the function (model, bench and mutants on the
+patched RTL), the ECO stage on the released database with only the change
+routed, its sign-off with the `[frozen]` table and goals, every own check on
+the ECO layout, the equivalence of its routed netlist with the patched RTL,
+and the hand-off views built by `make handoff-eco1`.
+
+What is open for release 1.1, besides release 1.0's open items below, which
+hold for it too:
+
+- `make check-views-eco1` fails on the same single arc as release 1.0
+  (5.52 ps at SS against the check's 5 ps).
+- Sign-off's DRC reads a fifth of the windows in each draw. Five draws on the
+  ECO layout read 18 of the 21 windows that the change touches, with markers
+  of stock rules alone. The other three, at the west edge, are read by no seed
+  drawn so far (`runs/eco1.rst`).
+- That a clear wins over a stall in the same cycle is checked only as far as
+  the ports show it, since the interface gives the clear no latency
+  (`doc/verification.rst`).
+
+To build each release from a clean checkout:
+
+    make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
+    make signoff SIGNOFF_FLAGS=--release        # release 1.0
+
+`make signoff-eco1` rebuilds release 1.0's layout, checks that its DEF still
+has the SHA-256 of the signed-off one, runs the ECO stage, the sign-off of
+`signoff/shawville_cpe-eco1.toml` and every own check on the ECO layout, and
+fails if any of them fails. `make handoff-eco1` and `make check-views-eco1`
+then build and check release 1.1's views in `build/handoff-eco1/`, as
+`make handoff` and `make check-views` do for release 1.0.
 
 ## Release 1.0
 
-This commit of main is release 1.0. Its layout and figures come from commit
-`886912c`, run `closure`. `make signoff SIGNOFF_FLAGS=--release`, run once
+Release 1.0's layout and figures come from commit `886912c`, run `closure`. `make signoff SIGNOFF_FLAGS=--release`, run once
 from a clean checkout of that commit with `build/` empty, rebuilt synthesis,
 floorplan, placement, clock trees, routing, the ECO stage and GDS from the
 committed files, and gave **SIGNOFF PASS** under the release bars (29 checks
@@ -99,11 +182,12 @@ release note, with the hand-off views and the known limits, is
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, units, floorplan, design review, verification, integration notes, release note, pictures |
+| `eco/` | release 1.1: the RTL, model, case and bench patches, the design description of the patched copy, and its make rules |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | bit-exact reference model and its self-checks |
 | `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator, bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout |
-| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, reports and pictures |
+| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, release 1.1's ECO stage, reports and pictures |
 | `formal/` | the formal job on the phase unit's result queue |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
@@ -125,7 +209,8 @@ The test command, which CI runs with the rest of `.ci/run`:
     make test
 
 It runs the model's self-checks and
-`signoff run signoff/shawville_cpe.toml --only lock,design,bench,coverage,mutants`.
+`signoff run signoff/shawville_cpe.toml --only lock,design,bench,coverage,mutants`
+on release 1.0's files.
 `make ci` adds the planted faults of the own checks, the flow through global
 placement with its early sign-off and equivalence check, and the floorplan
 check.
@@ -143,6 +228,13 @@ SS and FF, netlist, SPEF, the SDC of each mode and the scan chain order under
 `build/handoff/`, and `make check-views` holds them to the layout they came
 from (`make check-views-faults` shows it failing on damaged views, and
 `make probe-views` looks into the one arc that it finds apart).
-`make picture picture-placement picture-congestion` draw the pictures in
+For release 1.1, `make eco1-test` runs the patched model's self-checks and
+the sign-off command's lock, design, bench, coverage and mutants on the
+patched copy (CI runs the same without coverage and mutants, as
+`make eco1-ci`), `make eco1` builds its layout, `make checks-eco1` runs the
+own checks on it, `make equivalence-eco1` proves its routed netlist equal to
+the patched RTL, and `make eco1-fault-clock-path` shows the ECO stage's
+clock-gate check failing on a gated leaf.
+`make picture picture-placement picture-congestion picture-eco1` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
