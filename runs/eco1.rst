@@ -254,6 +254,15 @@ What was not checked
   or two in M4.S.3, M4.S.4 and M5.S.5. None of the seeds drawn on release 1.0
   reads the last three windows (columns 0 and 1 of rows 16 and 21, at the
   west edge), so sign-off's deck has not read them on the ECO layout.
+  The flow's deck (``flow/drc_tiles.py`` with the platform's KLayout deck)
+  was run on the ECO layout's GDS over the eight 25 um tiles that hold the
+  change (columns 0 and 1 of tile rows 5 to 8), which include those three
+  windows, and compared tile by tile with the same tiles of ``closure``. Inside
+  the tiles the markers changed only in stock rules: M4.S.5 up by 20 and 10
+  in the two tiles with most of the change, M5.S.5 up by 2, M4.S.4 up by one
+  and M4.S.3 down by one. The other differences lie on the tiles' cut edges,
+  which the tiling drops. The run was stopped after 86 of the die's 100
+  tiles, and only the eight tiles of the change were compared.
 * The clock-pin slew check reports the worst pin only. It covers the new
   gate's clock pins among its 15,417 pins (design review ER-1). A one-off
   query in the router's timer, at SS with the functional constraints and the

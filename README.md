@@ -83,7 +83,8 @@ hold for it too:
 - Sign-off's DRC reads a fifth of the windows in each draw. Five draws on the
   ECO layout read 18 of the 21 windows that the change touches, with markers
   of stock rules alone. The other three, at the west edge, are read by no seed
-  drawn so far (`runs/eco1.rst`).
+  drawn so far; the flow's own deck over the tiles that hold the change found
+  new markers of stock rules only there (`runs/eco1.rst`).
 - That a clear wins over a stall in the same cycle is checked only as far as
   the ports show it, since the interface gives the clear no latency
   (`doc/verification.rst`).
