@@ -150,8 +150,10 @@ stage to a final DEF with the same SHA-256 as above, and gave::
 and then every own check passed on the ECO layout. The whole run took 36
 minutes on this machine. In the same checkout, ``make signoff
 SIGNOFF_FLAGS=--release`` then ran release 1.0's sign-off and own checks on
-the rebuilt release 1.0 layout, redoing no stage, and gave SIGNOFF PASS again
-(29 passed, 5 not applicable) with all eight own checks passing.
+the rebuilt release 1.0 layout. It redid only the flow's GDS merge, which
+runs on every call, left the release 1.0 DEF's SHA-256 as it was, and gave
+SIGNOFF PASS again (29 passed, 5 not applicable) with all eight own checks
+passing.
 
 .. list-table:: Release 1.0 (run ``closure``) and release 1.1 (run ``eco1``), sign-off figures
    :header-rows: 1
