@@ -13,6 +13,7 @@ include formal/formal.mk
 include tools/bench.mk
 include tools/checks.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # reference model and its cases
 model-check:
