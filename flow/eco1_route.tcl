@@ -3,6 +3,8 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach vt {L R} { read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 read_lef $lef_dir/fakeram7_256x256.lef
 read_def $::env(ECO_ROUTE_DEF)
+# the change that is routed, which names the reports and the log lines
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco1"}]
 
 set block [ord::get_db_block]
 set nets_file [open $::env(ECO_ROUTE_NETS)]
@@ -33,14 +35,14 @@ proc violations {report} {
 # A released net whose wire a new cell's own metal now shorts or crowds stays a regular net, so that the router
 # can move that wire. Opens and dead ends are left out here, because the listed nets have no wires yet and the
 # checker also marks every released net on an SRAM pin, which design_is_routed finds joined.
-detailed_route -check_only -output_drc $::env(REPORTS_DIR)/eco1_route_before.rpt -verbose 0
-foreach violation [violations $::env(REPORTS_DIR)/eco1_route_before.rpt] {
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/${tag}_route_before.rpt -verbose 0
+foreach violation [violations $::env(REPORTS_DIR)/${tag}_route_before.rpt] {
     lassign $violation type nets
     if {$type in {Open DeadEnd}} continue
     foreach name $nets {
         if {[dict exists $routed $name]} continue
         dict set routed $name neighbour
-        puts "eco1 route: $name is in the way ($type)"
+        puts "$tag route: $name is in the way ($type)"
     }
 }
 
@@ -61,7 +63,7 @@ if {[info exists ::env(ECO_ROUTE_CLEAR)]} {
                 if {[$shape xMax] < [$box xMin] || [$shape xMin] > [$box xMax] || [$shape yMax] < [$box yMin] \
                         || [$shape yMin] > [$box yMax]} continue
                 dict set routed [$net getName] neighbour
-                puts "eco1 route: [$net getName] is in the way (crosses $name)"
+                puts "$tag route: [$net getName] is in the way (crosses $name)"
                 break
             }
         }
@@ -97,15 +99,36 @@ foreach net [$block getNets] {
     incr held
 }
 set neighbours [llength [lsearch -all [dict values $routed] neighbour]]
-puts "eco1 route: [expr {[dict size $routed] - $neighbours}] nets listed, $neighbours in the way, $held held"
+puts "$tag route: [expr {[dict size $routed] - $neighbours}] nets listed, $neighbours in the way, $held held"
 
 source [file join [file dirname [info script]] route_layers.tcl]
 global_route
-detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1
-set left [llength [violations $::env(REPORTS_DIR)/eco1_route_drc.rpt]]
-if {$left} { error "$left router violations are left" }
+detailed_route -output_drc $::env(REPORTS_DIR)/${tag}_route_drc.rpt -verbose 1
+set left [llength [violations $::env(REPORTS_DIR)/${tag}_route_drc.rpt]]
+if {$left} {
+    # the cells of the routed nets at each violation, for a next try with the nets over them free
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $::env(REPORTS_DIR)/${tag}_route_drc.rpt]
+    set near {}
+    while {[gets $file line] >= 0} {
+        if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x0 y0 x1 y1]} continue
+        lassign [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        foreach name [dict keys $routed] {
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} continue
+                set box [[$iterm getInst] getBBox]
+                if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                    dict set near [[$iterm getInst] getName] 1
+                }
+            }
+        }
+    }
+    close $file
+    foreach name [dict keys $near] { puts "$tag route: violations left at a pin of $name" }
+    error "$left router violations are left"
+}
 if {![design_is_routed -verbose]} { error "some of the routed nets are open" }
-puts "eco1 route: [dict size $routed] nets routed, none open and no router violation left"
+puts "$tag route: [dict size $routed] nets routed, none open and no router violation left"
 
 # the new wiring into a copy of the input, whose other nets stay as they are byte for byte
 set stem $::env(ECO_ROUTE_OUT)
