@@ -39,6 +39,9 @@ eco2-ci: eco2-model-check
 eco2-test: eco2-model-check
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/$(ECO2_NAME)-test
 
+# own checks, hand-off and views of the release 1.2 layout
+-include eco/eco2_checks.mk
+
 # the clock gate's proof and its broken copies
 -include formal/eco2.mk
 
@@ -127,3 +130,29 @@ signoff-eco2: eco2
 equivalence-eco2:
 	$(MAKE) --no-print-directory -f flow/flow.mk equivalence-final FINAL=$(ECO2) SYNTH_DIR=$(ECO2_SYNTH_DIR) \
 		EQUIVALENCE_FINAL_NETLISTS=$(PROJECT_DIR)/build/flow/equivalence-eco2-netlists EQUIVALENCE_FINAL_DIR=equivalence-eco2
+
+# the flow's final timing of releases 1.1 and 1.2, one corner a session with the functional constraints, for the
+# SRAM clock leads and holds before and after the change
+.PHONY: final-timing-eco2
+final-timing-eco2: eco2
+	for release in eco1 eco2; do for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.odb \
+			REPORT_SPEF=$(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.spef REPORT_SDC=constraints/func.sdc \
+			$(LAYOUT_SHELL) flow/report_final.tcl > $(ECO2_REPORTS)/final_$${release}_$$corner.rpt 2>&1 \
+			|| { tail -5 $(ECO2_REPORTS)/final_$${release}_$$corner.rpt; exit 1; }; \
+		grep '^sram\|^corner' $(ECO2_REPORTS)/final_$${release}_$$corner.rpt; \
+	done; done
+
+# The flow's deck over the 25 um tiles that hold the windows of the change that no sign-off draw reads, on
+# releases 1.1 and 1.2, whose markers are set side by side rule by rule.
+ECO2_DRC_TILES = 6:1,6:2,6:3,6:4,6:5,6:6,7:1,7:2,7:3,7:4,7:5
+ECO2_DRC_BUILD = build/drc-tiles-eco2
+.PHONY: drc-tiles-eco2
+drc-tiles-eco2:
+	mkdir -p $(ECO2_DRC_BUILD)
+	for release in eco1 eco2; do \
+		$${PYTHON_EXE:-python3} flow/drc_tiles.py $(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.gds \
+			$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc $(ECO2_DRC_BUILD)/$$release 25 4 $(ECO2_DRC_TILES) \
+			> $(ECO2_DRC_BUILD)/$$release.log 2>&1 || { tail -5 $(ECO2_DRC_BUILD)/$$release.log; exit 1; }; \
+	done
+	paste $(ECO2_DRC_BUILD)/eco1.log $(ECO2_DRC_BUILD)/eco2.log

@@ -4,7 +4,9 @@ The deck takes hours on the whole die in one run, so the die is cut into tiles w
 on its own, and a marker counts in the tile whose inner part holds its centre. The markers that a cut makes lie in
 the border and are dropped. This locates markers; it judges nothing.
 
-usage: drc_tiles.py GDS DECK OUT_DIR [TILE_UM] [JOBS]
+TILES, a list such as 6:1,6:2 of tile rows and columns counted from the lower left, checks those tiles alone.
+
+usage: drc_tiles.py GDS DECK OUT_DIR [TILE_UM] [JOBS] [TILES]
 """
 import collections
 import concurrent.futures
@@ -18,7 +20,7 @@ import klayout.rdb as rdb
 BORDER_UM = 1.5
 
 
-def cut(gds, out_dir, tile_um):
+def cut(gds, out_dir, tile_um, wanted=None):
     layout = db.Layout()
     layout.read(gds)
     top = layout.top_cell()
@@ -30,6 +32,10 @@ def cut(gds, out_dir, tile_um):
         x = box.left
         column = 0
         while x < box.right:
+            if wanted is not None and (row, column) not in wanted:
+                x += tile_um
+                column += 1
+                continue
             inner = db.DBox(x, y, min(x + tile_um, box.right), min(y + tile_um, box.top))
             outer = inner.enlarged(BORDER_UM, BORDER_UM) & box
             name = f"tile_{row:02d}_{column:02d}"
@@ -80,8 +86,13 @@ def main():
     gds, deck, out_dir = (os.path.abspath(path) for path in sys.argv[1:4])
     tile_um = float(sys.argv[4]) if len(sys.argv) > 4 else 25.0
     jobs = int(sys.argv[5]) if len(sys.argv) > 5 else 8
+    wanted = None
+    if len(sys.argv) > 6:
+        wanted = {tuple(int(part) for part in tile.split(":")) for tile in sys.argv[6].split(",")}
     os.makedirs(out_dir, exist_ok=True)
-    die, tiles = cut(gds, out_dir, tile_um)
+    die, tiles = cut(gds, out_dir, tile_um, wanted)
+    if wanted is not None and len(tiles) != len(wanted):
+        raise SystemExit(f"{len(wanted) - len(tiles)} of the tiles asked for lie outside the die")
     by_name = {name: (inner, outer) for name, inner, outer in tiles}
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         reports = list(pool.map(lambda name: check(deck, out_dir, name), by_name))

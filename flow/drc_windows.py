@@ -4,7 +4,10 @@ Each window file of a run holds the shapes that touch one window of the die's 25
 its edges. A window is placed between the far edge of its shapes that lies lowest and the near edge that lies
 highest. The markers come from the run's violations.txt.
 
-usage: drc_windows.py DRC_FOLDER [DRC_FOLDER ...]
+With --touched, a file of "column row" lines (flow/change_windows.tcl), it also says which of those windows each
+run read and which no run read.
+
+usage: drc_windows.py [--touched WINDOWS] DRC_FOLDER [DRC_FOLDER ...]
 """
 import collections
 import glob
@@ -56,8 +59,28 @@ def markers(folder):
     return counts
 
 
+def touched_windows(path):
+    found = set()
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            fields = line.split()
+            if len(fields) != 2 or not all(field.isdigit() for field in fields):
+                raise SystemExit(f"{path}:{number}: unread line")
+            found.add((int(fields[0]), int(fields[1])))
+    if not found:
+        raise SystemExit(f"{path}: no windows")
+    return found
+
+
 def main():
-    folders = sys.argv[1:]
+    arguments = sys.argv[1:]
+    touched = None
+    if arguments[:1] == ["--touched"]:
+        if len(arguments) < 2:
+            raise SystemExit(__doc__)
+        touched = touched_windows(arguments[1])
+        arguments = arguments[2:]
+    folders = arguments
     if not folders:
         raise SystemExit(__doc__)
     die = None
@@ -71,9 +94,15 @@ def main():
         union |= found
         counts = markers(folder)
         print(f"{folder}: {count} window files, {len(found)} distinct windows, {sum(counts.values())} markers")
+        if touched is not None:
+            read = sorted(touched & found)
+            print(f"  reads {len(read)} of the {len(touched)} touched windows: " + " ".join(f"{c},{r}" for c, r in read))
         for rule, number in sorted(counts.items()):
             print(f"  {rule:16s} {number:7d}")
     print(f"all runs: {len(union)} of {GRID * GRID} windows read")
+    if touched is not None:
+        unread = sorted(touched - union)
+        print(f"touched windows read by no run: {len(unread)} of {len(touched)}: " + " ".join(f"{c},{r}" for c, r in unread))
     rows = [''.join('#' if (column, row) in union else '.' for column in range(GRID)) for row in reversed(range(GRID))]
     print("\n".join(rows))
 

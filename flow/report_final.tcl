@@ -50,6 +50,20 @@ set sram_mean [expr {[tcl::mathop::+ {*}[lmap pin $sram_clocks { get_property $p
 puts [format "sram clock lead %.1f ps (launching flip-flops %.1f ps, SRAM clock pins %.1f ps)" \
     [expr {$launch_mean - $sram_mean}] $launch_mean $sram_mean]
 
+# each SRAM's lead over all launching flip-flops and over its own, and the hold of its inputs and read register
+foreach sram $sram_cells {
+    set inputs [get_pins -of_objects $sram -filter "direction == input && name != clk"]
+    set own [get_fanin -to $inputs -startpoints_only -flat]
+    set own [lmap pin $own { expr {[get_property $pin is_port] ? [continue] : $pin} }]
+    set own_mean [expr {[tcl::mathop::+ {*}[lmap pin $own { get_property $pin arrival_max_rise }]] / [llength $own]}]
+    set clock [get_property [get_pins [get_full_name $sram]/clk] arrival_max_rise]
+    set input_hold [lindex [find_timing_paths -to $inputs -path_delay min] 0]
+    set read_hold [lindex [find_timing_paths -from [get_pins [get_full_name $sram]/rd_out*] -path_delay min] 0]
+    puts [format "sram clock lead %s %.1f ps, over its own launching flip-flops %.1f ps; input hold %.1f ps, read register hold %.1f ps" \
+        [get_full_name $sram] [expr {$launch_mean - $clock}] [expr {$own_mean - $clock}] \
+        [sta::time_sta_ui [$input_hold slack]] [sta::time_sta_ui [$read_hold slack]]]
+}
+
 # buffers between a flip-flop and an SRAM input that only delay it
 set padding 0
 foreach pin [get_pins -of_objects $sram_cells -filter "direction == input && name != clk"] {
