@@ -218,3 +218,45 @@ requirements, the plan and the released documents and RTL.
        time is measured and kept under 40 s.
      - the patched testbench's runs and its mutants on the counter, with the
        testbench's time measured
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, the SRAM clock gates made as a power ECO on the
+layout of release 1.1, was reviewed against the requirements, the released
+layout's records and the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - ER-6
+     - A gate driving the SRAM clock pin (25 fF) alone breaks the 60 ps
+       clock-pin slew at SS: about 154 ps from an ICGx2, 80 ps from an ICGx4
+       and 67 ps from an ICGx5. At the pin it also costs about 22 ps of the
+       lead at FF.
+     - high
+     - The gate goes ahead of the SRAM's own BUFx12f, which keeps driving the
+       pin, and drives that buffer alone. The gate still costs about 14 ps of
+       lead at FF, so each channel buffer is tapped again from an earlier
+       tree net.
+     - the ``clock_slew`` check on the ECO layout (``make checks-eco2``), the
+       ECO stage's lead and hold at the SRAM inputs on extracted wires, and
+       sign-off's FF hold in both modes, with no hold buffer on an SRAM input
+   * - ER-7
+     - A gate held open changes nothing at the ports, so the testbench cannot
+       catch it, and a testbench assertion on the clock inside the SRAM bank
+       cannot be written: the testbench may not reach inside the design, the
+       path does not exist in the flat netlist, and the SRAM model is locked.
+     - low
+     - A formal property on the patched SRAM bank: with ``scan_en`` low, the
+       SRAM clock rises exactly at the ``clk`` edges that end a cycle with
+       ``access`` set. Each SRAM's power is set against its access count.
+     - ``make prove-eco2`` (proved) and ``make prove-eco2-fault`` (the gate
+       held open, and opened by the request, both refuted), and the power
+       table of ``runs/eco2.rst``

@@ -13,8 +13,9 @@ The block is a hard macro on ASAP7. The top module and the sign-off level are
 both named ``shawville_cpe``. Ports and registers are listed in the interface
 document (Shawville-CPE interface). This document fixes the function bit for
 bit, so that the reference model (``model/``) and the RTL agree on every output.
-It describes release 1.1, which adds a count of input stall cycles to release
-1.0, and marks what release 1.1 added.
+It describes release 1.2. Release 1.1 added a count of input stall cycles to
+release 1.0, and release 1.2 gates the clock of each SRAM with its own access.
+What each release added is marked.
 
 Data formats
 ------------
@@ -342,6 +343,17 @@ At most one SRAM is accessed in any cycle, a read and a write never meet on one
 SRAM, and each stream still moves one word every two cycles. The read never
 passes the write inside a buffer slot.
 
+SRAM clock (added in release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``sram_bank`` clocks its SRAM through a ``clock_gate`` whose enable is
+the registered ``access``, the flip-flop that also drives the SRAM's
+``ce_in``. The SRAM therefore sees a clock edge only at the end of a cycle in
+which ``access`` is set, and with ``ce_in`` high at that edge. Since the SRAM
+does nothing on an edge with ``ce_in`` low, reads and writes are the same as
+in release 1.1 in every cycle. ``scan_en`` opens the gate, as it opens every
+other gate.
+
 Each buffer slot has a descriptor with the symbol number, the slot start flag,
 the class, the PTRS count, ``K``, the RB and RE offsets, the layer-to-port bits,
 the burst length and the rotation once it is known. The output side reads only
@@ -530,6 +542,8 @@ utilization gives is fixed with it.
 Height over width is 1.0002. After the freeze an RTL change needs a reason from
 a report, a review or a failing test, recorded under ``runs/``.
 
-Release 1.1 leaves the frozen RTL in place. Its change is kept as patches in
-``eco/``, which make applies to a copy of the RTL, the model and the
-testbench, so that the frozen files still build release 1.0.
+Releases 1.1 and 1.2 leave the frozen RTL in place. Their changes are kept as
+patches in ``eco/``, which make applies to a copy of the RTL, the model and the
+testbench, so that the frozen files still build release 1.0. Release 1.2 adds
+one patch of the RTL, applied after those of release 1.1, and changes neither
+the model nor the testbench.

@@ -34,7 +34,8 @@ gates. The AXI-side units take the registered ``axi_rst_n``.
      - 9,000
    * - ``symbol_buffer``
      - write packing, five buffer slots with descriptors, eight ``sram_bank``
-       wrappers, read pipeline
+       wrappers, read pipeline; in release 1.2 each ``sram_bank`` clocks its
+       SRAM through a ``clock_gate`` enabled by its registered ``access``
      - 6,000
    * - ``derotator``
      - ``LANES`` complex multipliers, rounding, saturation, output queue and

@@ -156,3 +156,24 @@ drc-tiles-eco2:
 			> $(ECO2_DRC_BUILD)/$$release.log 2>&1 || { tail -5 $(ECO2_DRC_BUILD)/$$release.log; exit 1; }; \
 	done
 	paste $(ECO2_DRC_BUILD)/eco1.log $(ECO2_DRC_BUILD)/eco2.log
+
+# The windows of sign-off's DRC grid that each release's change touches, and which of them the sign-off draws on the
+# release 1.2 layout read: the default draw and the seeds chosen for the change's windows, and the seeds chosen for
+# the three windows of release 1.1's change that no earlier draw read.
+ECO2_DRC_SEEDS = 10 8 5 6 11
+ECO2_DRC_SEEDS_ECO1 = 16 18 19
+.PHONY: drc-windows-eco2
+drc-windows-eco2:
+	mkdir -p $(ECO2_DRC_BUILD)
+	CHANGE_ODB=$(ECO2)/6_final.odb CHANGE_RECORD=$(ECO2_REPORTS)/eco2_change.txt CHANGE_WINDOWS=$(PROJECT_DIR)/$(ECO2_DRC_BUILD)/eco2.windows \
+		$(LAYOUT_SHELL) flow/change_windows.tcl | grep '^change windows'
+	CHANGE_ODB=$(ECO1)/6_final.odb CHANGE_RECORD=$(ECO1_REPORTS)/eco1_change.txt CHANGE_WINDOWS=$(PROJECT_DIR)/$(ECO2_DRC_BUILD)/eco1.windows \
+		$(LAYOUT_SHELL) flow/change_windows.tcl | grep '^change windows'
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --touched $(ECO2_DRC_BUILD)/eco2.windows build/signoff/shawville_cpe-eco2/drc \
+		$(foreach seed,$(ECO2_DRC_SEEDS),build/signoff/eco2-drc-seed$(seed)/drc) | grep -v '^[.#]*$$'
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --touched $(ECO2_DRC_BUILD)/eco1.windows \
+		$(foreach seed,$(ECO2_DRC_SEEDS_ECO1),build/signoff/eco2-drc-seed$(seed)/drc) | grep -v '^[.#]*$$'
+
+# one sign-off draw of the DRC windows with another seed on the release 1.2 layout
+eco2-drc-seed%:
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff/eco2-drc-seed$*

@@ -22,3 +22,4 @@ leaf-order,GDS and ECO and sign-off of slack,4,63188,32276,27.8,0.0,12.7,7,,runs
 closure,clean make signoff with the release bars,4,63188,32276,27.8,0.0,12.7,7,0,runs/closure.rst
 eco1-first,release 1.1 ECO on closure with the router free and sign-off without drc,4,63352,,28.1,0.0,12.4,,,runs/eco1.rst
 eco1,release 1.1 ECO on closure with only the change routed and full sign-off,4,63362,32295,27.7,0.0,12.7,,0,runs/eco1.rst
+eco2,release 1.2 SRAM clock gates on eco1 with only the change routed and full sign-off,4,63370,,31.1,0.0,12.7,,0,runs/eco2.rst

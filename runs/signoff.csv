@@ -31,3 +31,19 @@ shawville_cpe-eco1,setup_slack_ns,0.027717
 shawville_cpe-eco1,synth_cells,48615
 shawville_cpe-eco1,timed_endpoints,57590
 shawville_cpe-eco1,wire_length_um,709821
+shawville_cpe-eco2,bench_full_rate_end_ns,20934
+shawville_cpe-eco2,bench_ptrs_latency_cycles,32
+shawville_cpe-eco2,bench_symbol_cycles,792
+shawville_cpe-eco2,bench_through_cycles,2
+shawville_cpe-eco2,cell_area_um2,9733.83
+shawville_cpe-eco2,core_area_um2,59167.2
+shawville_cpe-eco2,die_area_um2,60222.6
+shawville_cpe-eco2,excepted_endpoints,0
+shawville_cpe-eco2,exceptions,2
+shawville_cpe-eco2,hold_slack_ns,0.012734
+shawville_cpe-eco2,period_ns,0.941
+shawville_cpe-eco2,power_mw,65.3906
+shawville_cpe-eco2,setup_slack_ns,0.031087
+shawville_cpe-eco2,synth_cells,48831
+shawville_cpe-eco2,timed_endpoints,57606
+shawville_cpe-eco2,wire_length_um,709870
