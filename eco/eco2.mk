@@ -121,7 +121,7 @@ released-layout-eco1: released-layout
 
 # release 1.2 from a clean checkout: releases 1.0 and 1.1 rebuilt and checked, the gates, the whole sign-off, then
 # the own checks on the changed layout; any of them failing fails
-signoff-eco2: eco2
+signoff-eco2: eco2 eco2-synth
 	signoff run $(ECO2_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) --no-print-directory checks-eco2 || status=1; exit $$status
 
