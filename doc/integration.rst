@@ -10,6 +10,76 @@ the north. Each copy takes the equalizer stream and its configuration on the
 west edge, sends the derotated stream from the east edge, and carries the
 precoder's antenna-sample bus from its south edge to its north edge.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the clock of each SRAM gated by its own
+access (Shawville-CPE specification, SRAM clock), added by a power ECO on
+release 1.1's routed database (Shawville-CPE run records, release 1.2 ECO).
+Every other section of these notes holds for release 1.2 except where this
+section says otherwise. The figures below come from ``make
+integration-figures-eco2`` on the layout of the ECO stage (run ``eco2``, DEF
+SHA-256 ``ffb5674db2ee...``) and from its sign-off run with ``--record``
+(``build/signoff/eco2-record``), which read the same layout.
+
+The LEF is byte for byte release 1.1's, so the outline, every pin, the pin
+order and the supply straps and pins are unchanged, and so are the port
+budgets, both sets of constraints and the scan chains with their order file.
+The hand-off SDC names ``u_core_status.phase1[2]$_DFF_P_`` as the reference
+flip-flop of the ``clk`` port budgets, the ``clk`` register nearest the mean
+arrival (321.8 ps at SS, against 321.2 ps in release 1.1).
+
+.. list-table:: Power on the workload (release 1.2, sign-off run ``eco2-record``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - power, typical corner, 58.4 us workload
+     - 86.35 mW
+     - 65.39 mW
+   * - SRAMs: instance power and sign-off's fixed 5 mW each (40 mW)
+     - 64.39 mW
+     - 43.61 mW
+   * - clock tree
+     - 3.59 mW
+     - 3.45 mW
+   * - leakage
+     - 1.06 mW
+     - 1.06 mW
+   * - static drop, worse rail (``VDD``)
+     - 1.10% (7.72 mV)
+     - 1.11% (7.74 mV)
+   * - mean supply current at 0.7 V
+     - 123.4 mA
+     - 93.4 mA
+
+The grid of the top must now supply 93 mA to each copy, about 0.75 A for
+eight. The drop inside the block is 1.11% of the supply, so with a limit of 3%
+per rail for the chip the grid of the top may drop 1.89% (13.3 mV) at the
+straps. The current is a mean over the workload. The SRAMs now draw their
+clock energy only in the cycles with an access, so the current follows the
+access pattern more closely than in release 1.1.
+
+.. list-table:: Clock insertion of the SRAM clock pins (run ``eco2``, SS, functional constraints)
+   :header-rows: 1
+
+   * - arrival
+     - release 1.1
+     - release 1.2
+   * - late, min / mean / max
+     - 256.5 / 262.4 / 267.9 ps
+     - 234.0 / 244.5 / 253.5 ps
+   * - early, min / mean / max
+     - 222.9 / 227.6 / 231.9 ps
+     - 201.9 / 211.1 / 219.1 ps
+
+By the midway means of all ``clk`` flip-flops and of the SRAM clock pins, the
+SRAM branch leads by 94.0 ps at SS and 55.5 ps at FF, against 76.3 and 44.2 ps
+in release 1.1. The ``clk`` flip-flops themselves arrive within 4 ps of
+release 1.1 (midway mean 321.8 against 321.3 ps at SS). Setup at SS is +31.1 ps and hold at FF +12.7 ps at
+sign-off, in both modes.
+
 Release 1.1
 -----------
 

@@ -1,6 +1,45 @@
 Shawville-CPE release note
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clock of each SRAM with its own access (Shawville-CPE
+specification, SRAM clock). It was made as a power ECO on the routed database
+of release 1.1: 8 clock gates were added, no released cell was moved, resized
+or removed, and only the nets that the gates and the two re-tapped channel
+buffers touched, with 6 released nets over one gate, were routed again
+(Shawville-CPE run records, release 1.2 ECO). Its layout is built by ``make
+eco2`` and signed off by ``make signoff-eco2``. The commit of the release and
+the run that signed it off are named in the README.
+
+What changed for the top:
+
+* Power on the workload is 65.39 mW against 86.35 mW, and the mean supply
+  current 93 mA against 123 mA (Shawville-CPE integration notes, Release
+  1.2).
+* The final netlist, SPEF, GDS and timing views are new. Inside the block,
+  each SRAM clock now passes a clock gate, and the SRAM branch of ``clk`` is
+  tapped from earlier tree nets, so the SRAM clock pins lead the flip-flops by
+  62.0 ps at FF where they led by 50.5 ps.
+
+* The hand-off SDC of each mode names another reference flip-flop for the
+  port budgets, ``u_core_status.phase1[2]$_DFF_P_`` in place of
+  ``u_core_status.symbol_count[0]$_DFF_P_``, because the constraints take the
+  ``clk`` register nearest the mean clock arrival, and the re-tapped tree moved
+  that mean by 0.6 ps. Every budget value is release 1.1's.
+
+What did not change: the function and every register, the outline, the LEF
+(byte for byte release 1.1's, so every pin's place, layer and shape, the pin
+order and the supply straps and pins), the port budgets, both modes and the
+constraint files ``constraints/func.sdc`` and ``constraints/shift.sdc``, and
+the scan chains and their order file.
+
+``make handoff-eco2`` builds the views of release 1.2 into
+``build/handoff-eco2/``, and ``make check-views-eco2`` holds them to the
+changed layout. It fails on the same single arc as releases 1.0 and 1.1
+(5.52 ps at SS against the check's 5 ps).
+
 Release 1.1
 -----------
 

@@ -169,3 +169,45 @@ the ports, since the interface gives no latency for the clear. A design that
 applies the clear one cycle earlier and counts that cycle's stall also passes
 the sweep. With the released RTL ``eq_ready`` is high in the first cycle after
 a core reset, so that cycle is never seen as a stall.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the RTL only (``eco/rtl-eco2.patch``), so its bench,
+model and cases are release 1.1's, applied with all four patches to the copy
+in ``build/eco2/src``. On that copy the twelve runs pass in RTL and on both
+netlists, coverage is 99.32% of lines and 99.15% of branches, and 29 of the
+sign-off command's 30 mutants are caught (18 of 20 in control logic), with the
+same three survivors in the phase unit (``make eco2-test``). None of the 50
+drawn mutants fell in the new gate, and none was set aside as a change of idle
+SRAM pins alone.
+
+The bench sees only the ports, and a gate held open changes nothing there,
+since the SRAM ignores an edge with ``ce_in`` low (design review ER-7). The
+gate is therefore proved apart from the bench. ``formal/sram_gate_check.sv``
+wraps the patched ``sram_bank`` with ``scan_en`` tied to 0 and leaves ``clk``
+free in every solver step, with the cell's latch kept as a latch
+(``formal/icg_model.sv``). It asserts that the SRAM clock rises in a step
+exactly when ``clk`` rises and ``ce_in``, the registered ``access``, was set
+in the step before, that the SRAM clock is never high while ``clk`` is low,
+and that a pulse once started lasts until ``clk`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - job
+     - result
+   * - ``make prove-eco2``
+     - the patched bank
+     - proved (``abc pdr``, unbounded), under a second
+   * - ``make prove-eco2-fault``
+     - the gate's enable tied to 1 (held open), and the gate enabled by the
+       request ``enable`` a cycle ahead of ``access``
+     - both refuted at ``sram_clock_follows_access``
+
+The proof covers the gate's logic, not its timing, which the layout's timing
+checks cover (the gate's setup and hold at ``ENA`` and ``SE``). Scan mode is
+not proved, since ``scan_en`` is tied low. Each SRAM's power is also set
+against its access count in the run record (``runs/eco2.rst``): every SRAM
+clock pin toggles exactly twice for each access on the workload.
