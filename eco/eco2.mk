@@ -140,7 +140,7 @@ final-timing-eco2: eco2
 			REPORT_SPEF=$(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.spef REPORT_SDC=constraints/func.sdc \
 			$(LAYOUT_SHELL) flow/report_final.tcl > $(ECO2_REPORTS)/final_$${release}_$$corner.rpt 2>&1 \
 			|| { tail -5 $(ECO2_REPORTS)/final_$${release}_$$corner.rpt; exit 1; }; \
-		grep '^sram\|^corner' $(ECO2_REPORTS)/final_$${release}_$$corner.rpt; \
+		grep '^sram\|^SRAM\|^corner' $(ECO2_REPORTS)/final_$${release}_$$corner.rpt; \
 	done; done
 
 # The flow's deck over the 25 um tiles that hold the windows of the change that no sign-off draw reads, on

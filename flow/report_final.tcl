@@ -79,6 +79,14 @@ foreach pin [get_pins -of_objects $sram_cells -filter "direction == input && nam
 }
 puts "buffers in series on SRAM inputs: $padding"
 
+# edges at the SRAM clock pins and at the pins of the SRAM clock gates, where there are any
+foreach {what pattern} {{SRAM clock pins} *.u_sram/clk {SRAM clock gate pins} *.u_sram_gate.u_icg/*CLK} {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    puts [format "%s: %d, worst slew %.1f ps" $what [llength $pins] $worst]
+}
+
 # clock tree
 foreach clock {clk axi_clk} {
     set worst 0.0
