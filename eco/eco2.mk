@@ -158,10 +158,12 @@ drc-tiles-eco2:
 	paste $(ECO2_DRC_BUILD)/eco1.log $(ECO2_DRC_BUILD)/eco2.log
 
 # The windows of sign-off's DRC grid that each release's change touches, and which of them the sign-off draws on the
-# release 1.2 layout read: the default draw and the seeds chosen for the change's windows, and the seeds chosen for
-# the three windows of release 1.1's change that no earlier draw read.
+# release 1.2 layout read: the default draw and the seeds chosen for the change's windows, and, with release 1.1's
+# own draws, the seeds chosen for the three windows of release 1.1's change that those draws did not read.
 ECO2_DRC_SEEDS = 10 8 5 6 11
 ECO2_DRC_SEEDS_ECO1 = 16 18 19
+# the draws of release 1.1's own sign-off: the record run and four seeds on its layout
+ECO1_DRC_SEEDS = 2 5 6 14
 .PHONY: drc-windows-eco2
 drc-windows-eco2:
 	mkdir -p $(ECO2_DRC_BUILD)
@@ -170,8 +172,9 @@ drc-windows-eco2:
 	CHANGE_ODB=$(ECO1)/6_final.odb CHANGE_RECORD=$(ECO1_REPORTS)/eco1_change.txt CHANGE_WINDOWS=$(PROJECT_DIR)/$(ECO2_DRC_BUILD)/eco1.windows \
 		$(LAYOUT_SHELL) flow/change_windows.tcl | grep '^change windows'
 	$${PYTHON_EXE:-python3} flow/drc_windows.py --touched $(ECO2_DRC_BUILD)/eco2.windows build/signoff/shawville_cpe-eco2/drc \
-		$(foreach seed,$(ECO2_DRC_SEEDS),build/signoff/eco2-drc-seed$(seed)/drc) | grep -v '^[.#]*$$'
-	$${PYTHON_EXE:-python3} flow/drc_windows.py --touched $(ECO2_DRC_BUILD)/eco1.windows \
+		$(foreach seed,$(ECO2_DRC_SEEDS) $(ECO2_DRC_SEEDS_ECO1),build/signoff/eco2-drc-seed$(seed)/drc) | grep -v '^[.#]*$$'
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --touched $(ECO2_DRC_BUILD)/eco1.windows build/signoff/eco1-record/drc \
+		$(foreach seed,$(ECO1_DRC_SEEDS),build/signoff/eco1-drc-seed$(seed)/drc) \
 		$(foreach seed,$(ECO2_DRC_SEEDS_ECO1),build/signoff/eco2-drc-seed$(seed)/drc) | grep -v '^[.#]*$$'
 
 # one sign-off draw of the DRC windows with another seed on the release 1.2 layout

@@ -72,7 +72,9 @@ def markers(report):
     for item in database.each_item():
         category = database.category_by_id(item.category_id())
         # one category of the deck has a blank name, and its rule stands in its description
-        rule = category.name() if category.name().strip() else category.description()
+        name = category.name() if callable(category.name) else category.name
+        description = category.description() if callable(category.description) else category.description
+        rule = name if name.strip() else description
         cell = database.cell_by_id(item.cell_id()).name()
         for value in item.each_value():
             shape = value.box() if value.is_box() else value.polygon().bbox() if value.is_polygon() else \
