@@ -301,6 +301,13 @@ for.
   wires, the buffer gets the next larger size, so that the routed edges stay
   under the limit.
 
+In release 1.2 a clock gate (``ICGx4``) stands between each channel net and
+each SRAM's own buffer, enabled by that SRAM's access. The west channel
+buffer is tapped from ``clknet_3_0__f_clk`` and the east one from
+``clknet_3_2__f_clk``, chosen by the same rule with the gates counted, so that
+the SRAM branch still leads by more than 45 ps at FF (Shawville-CPE run
+records, release 1.2 ECO).
+
 The lead covers the SRAMs' 50 ps hold with the uncertainty and the derates, so
 that no hold buffer is needed on the 2,128 SRAM inputs. It also gives the read
 data as much time again. Setup and hold are then repaired at SS and FF with a

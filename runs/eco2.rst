@@ -12,10 +12,11 @@ that stage, from its sign-off run and from the runs named with them.
 The reason
 ----------
 
-The power breakdown of release 1.1 was taken from its sign-off run of record
+Sign-off's instance list of release 1.1 was read before the RTL patch was
+written. The breakdown below is made from the same sign-off run of record
 (``build/signoff/eco1-record``, DEF SHA-256 ``85658ceff728...``) with ``make
 power-breakdown-eco1 POWER_RUN=build/signoff/eco1-record``
-(``scripts/power_breakdown.py``), before anything was changed. The SRAM view
+(``scripts/power_breakdown.py``). The SRAM view
 charges 1.345 pJ at every clock edge whether or not ``ce_in`` is set, and
 every SRAM clock pin toggled in every cycle.
 
@@ -236,7 +237,17 @@ change: at most 24 cells (8 gates and two hold buffers for each enable), 60
 nets routed again (about 30 touched nets and as many again) and no cell
 removed, and ``power_mw`` at most 70.
 
-``signoff run signoff/shawville_cpe-eco2.toml -j 8`` on the stage's layout
+From a clean checkout of commit ``41028af`` with ``build/`` empty, ``make
+signoff-eco2 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` rebuilt releases 1.0 and
+1.1 to their signed-off DEFs, ran the stage to the same DEF byte for byte
+(``ffb5674db2ee...``) and gave SIGNOFF PASS under the release bars (30 passed,
+4 not applicable, the record check holding the run to the recorded row), with
+all eight own checks passing, in 31 minutes. The clock-slew check read
+55.6 ps at SS as the worst of 15,433 tree pins, the gates' and the SRAM pins
+included; ``make final-timing-eco2`` puts the worst edge at 30.2 ps on the SRAM
+clock pins and 21.6 ps on the gates' pins (design review ER-6).
+
+Before that, ``signoff run signoff/shawville_cpe-eco2.toml -j 8`` on the stage's layout
 (DEF SHA-256 ``ffb5674db2ee...``) passed every check but ``record``, which
 needs a recorded row. The run with ``--record`` (``build/signoff/eco2-record``)
 wrote the row ``shawville_cpe-eco2`` of ``runs/signoff.csv``::
@@ -360,7 +371,77 @@ the target of 70 mW, and the mean supply current at 0.7 V from 123 to 93 mA.
 DRC over the change
 -------------------
 
-(to be completed with the draws)
+``make drc-windows-eco2`` lists the windows of sign-off's 25 by 25 grid that
+the change touches (``flow/change_windows.tcl``, from the 8 gates and the
+wires of the 33 nets routed again in the final database) and which of them each
+sign-off draw on the release 1.2 layout read (``flow/drc_windows.py``). The
+change touches 57 windows: the gates and the ``ce_in`` ends in the
+mid-channel (rows 11 to 13), the new route of ``clknet_3_0__f_clk`` along row
+17 to the west channel, and the tree nets of the east channel down column 16.
+Which windows a draw reads depends on its seed alone, so seeds were chosen by
+the windows they had read on earlier layouts and, for seeds above 14, by their
+window files.
+
+.. list-table:: Sign-off DRC draws on the release 1.2 layout (``--only drc --seed N``)
+   :header-rows: 1
+
+   * - draw
+     - windows of release 1.2's change read
+     - markers against the same draw on release 1.1
+   * - default (in the sign-off run)
+     - 20
+     - M4.S.5 +6, M5.S.5 +2, V0.S.1 +3, V5.M6.AUX.2 +22
+   * - seed 10
+     - 23
+     - not drawn on release 1.1
+   * - seed 8
+     - 17
+     - not drawn on release 1.1
+   * - seed 5
+     - 22
+     - M4.S.5 +4, M5.S.5 +2, V0.S.1 +2, V5.M6.AUX.2 +14
+   * - seed 6
+     - 13
+     - M4.S.5 +4, M5.S.5 +2, V0.S.1 +3, V5.M6.AUX.2 +17
+   * - seed 11
+     - 18
+     - not drawn on release 1.1
+   * - seeds 16, 18, 19
+     - 20, 20 and 23, none of them new; they were drawn for release 1.1's
+       windows (0,21), (1,16) and (0,16)
+     - not drawn on release 1.1
+
+Every draw passed, with markers of the stock rules alone. The nine draws read
+48 of the 57 windows. Against release 1.0's draws of seeds 10 and 8, the counts
+rose in the same stock rules and in LIG.S.4-5 and M1.S.2 (release 1.1's
+flip-flops). V0.S.1 lies inside the ``ICGx4``'s own layout.
+
+The other nine windows, (4,17), (5,17), (6,17), (10,17), (11,17), (12,16),
+(12,17), (13,16) and (15,16), lie on the new route of ``clknet_3_0__f_clk`` and
+are read by no seed drawn. ``make drc-tiles-eco2`` ran the flow's deck
+(``flow/drc_tiles.py`` with the platform's KLayout deck) over the eleven 25 um
+tiles that hold them, rows 6 and 7 from column 1 to 5 and tile (6, 6), on the
+GDS of both releases::
+
+  11 tiles of 25 um over 245.376 x 245.430 um        (release 1.1 | release 1.2)
+    M4.S.5                   302  |  302
+    M5.S.5                   118  |  120
+    M4.S.3                     8  |    8
+    M4.S.4                     4  |    4
+
+Inside those tiles only M5.S.5, a stock rule, changed (by 2). The rules broken
+inside cells' own layouts are the same in both. The flow's deck cannot see the
+SRAM pins, since the SRAM's GDS cell is empty, but no SRAM pin lies in those
+tiles; the windows with the rerouted ``ce_in`` ends at the SRAM pins were read
+by sign-off's draws.
+
+The three windows of release 1.1's change at the west edge that no earlier
+draw had read, (0,16), (1,16) and (0,21), were read by seeds 19, 18 and 16 on
+the release 1.2 layout, which holds release 1.1's change unchanged. All three
+draws passed with markers of the stock rules alone. With the five draws on
+release 1.1's own layout, every one of the 23 windows that
+``flow/change_windows.tcl`` finds for release 1.1's change (its 174 cells and
+the 239 nets of its stage's record) has now been read by a sign-off draw.
 
 What failed on the way
 ----------------------
