@@ -14,12 +14,115 @@ stages. Configuration and status sit behind AXI4-Lite.
 
 The picture shows release 1.0's layout of record (run `closure`) without its
 wires, drawn by `make picture`; release 1.1 changes it only in the west strip
-(`doc/eco1.png`). `doc/floorplan.rst` also shows its placement by unit, and
-`runs/global-route.rst` its congestion map.
+(`doc/eco1.png`), and release 1.2 adds eight clock gates in the mid-channel
+and reroutes 33 nets (`doc/eco2.png`). `doc/floorplan.rst` also shows its
+placement by unit, and `runs/global-route.rst` its congestion map.
+
+## Release 1.2
+
+This commit of main is release 1.2. It gates the clock of each SRAM with its
+own access, which takes the power on the workload from 86.35 to 65.39 mW.
+The function, ports, pins, outline, budgets, modes and registers are release
+1.1's. The change was made as a power ECO on release 1.1's routed database,
+which make rebuilds through release 1.0 from the same committed files. The
+RTL change is one more patch in `eco/` (`eco/rtl-eco2.patch`), applied to a
+copy after release 1.1's, so `rtl/`, `tb/`, `model/` and release 1.1's
+patches stay as released.
+
+Its layout and figures come from commit `41028af`. `make signoff-eco2
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`, run once from a clean checkout of
+that commit with `build/` empty, rebuilt releases 1.0 and 1.1 to DEFs with the
+SHA-256 of the signed-off ones (`7e4369e2...` and `85658ceff728...`), ran the
+ECO stage, which gave the DEF of the recorded run byte for byte
+(`ffb5674db2ee...`), and the sign-off of `signoff/shawville_cpe-eco2.toml`,
+and gave **SIGNOFF PASS** under the release bars (30 checks passed, 4 not
+applicable), with all eight of the project's own checks passing on the ECO
+layout. It took 31 minutes. In the same checkout `make signoff-eco1 SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` and then `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF
+PASS for release 1.1 (30 passed, 4 not applicable) and release 1.0 (29
+passed, 5 not applicable) again, each with its own checks passing, in 29 and
+42 minutes. The commits after `41028af` change documents, reports that build
+nothing (the final timing's edge lines, the DRC window and tile targets) and
+the wording of an open item. The record of the ECO is
+`runs/eco2.rst`, and the release note, with what changed for the top owner, is
+`doc/release.rst`.
+
+To build each release from a clean checkout:
+
+    make signoff-eco2 SIGNOFF_FLAGS=--release   # release 1.2
+    make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
+    make signoff SIGNOFF_FLAGS=--release        # release 1.0
+
+`make signoff-eco2` rebuilds releases 1.0 and 1.1, checks that both DEFs still
+have their signed-off SHA-256, runs the ECO stage, the sign-off of
+`signoff/shawville_cpe-eco2.toml` and every own check on the ECO layout, and
+fails if any of them fails. `SIGNOFF_JOBS=8` runs sign-off's checks eight at a
+time (the default is 4). `make handoff-eco2` and `make check-views-eco2` then
+build and check release 1.2's views in `build/handoff-eco2/`.
+
+<img src="doc/eco2.png" width="420" alt="Release 1.2's change: the eight SRAM clock gates in the mid-channel between the two rows of SRAMs, and the 33 nets routed again">
+
+| target | specification | release 1.2 | release 1.1 | source |
+|---|---|---|---|---|
+| power | at most 70 mW on the workload (release 1.2 goal) | 65.39 mW | 86.35 mW | sign-off |
+| SRAM clock pins | toggle only with an access | 2 toggles per access on every SRAM, 2.32 mW for all eight | every cycle, 22.89 mW | sign-off `power`, `make power-breakdown-eco2` |
+| setup | 941 ps at SS, 30 ps uncertainty, 5% OCV | +31.1 ps (func, SS) | +27.7 ps | sign-off |
+| hold | 10 ps uncertainty, at SS and FF | +25.6 ps at SS, +12.7 ps at FF, both modes | +39.2, +12.7 ps | sign-off |
+| SRAM clock lead (DR-10) | at least 45 ps at FF over the launching flip-flops | 55.8 to 69.4 ps at FF (45.7 ps or more over each SRAM's own), 96.9 to 116.4 ps at SS | 48.8 to 52.5 ps at FF | `make final-timing-eco2` |
+| SRAM input hold | no hold buffer on the 2,128 inputs | +34.5 ps at FF, none buffered | +26.8 ps | `make final-timing-eco2` |
+| frozen layout | pins, pin order, outline, placement of every released cell | no change; 8 cells added, 0 removed, resized or moved | | sign-off `frozen` |
+| change size | goals derived from the change: at most 24 cells and 60 nets | 8 cells added, 32 nets routed again | | sign-off `goals` |
+| gate proof | the SRAM clock rises exactly with `access` (ER-7) | proved; two broken copies refuted | | `make prove-eco2`, `make prove-eco2-fault` |
+| clock-pin slew | under 60 ps at SS | 55.6 ps, worst of 15,433 tree pins; 30.2 ps at the SRAM pins, 21.6 ps at the gates | 55.5 ps of 15,417; 30.0 ps at the SRAM pins | `clock_slew`, `make final-timing-eco2` |
+| IR drop | at most 3% per rail | 1.11% VDD | 1.10% | sign-off |
+| DRC, LVS, routing | clean | pass, stock-rule markers only; 48 of the 57 windows that the change touches read over nine draws, the other 9 by the flow's deck over their tiles; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-eco2 drc-tiles-eco2` |
+| mean supply current | no limit | 93.4 mA | 123.4 mA | `make integration-figures-eco2` |
+| output hold | at SS and FF | +23.4 ps at FF (`s_axi_rdata[9]`) | +23.4 ps | sign-off |
+| port-register skew | within 30 ps of the mean | 18.3 ps at SS, 13.8 ps at FF (`clk`) | 17.8, 13.0 ps | `port_skew` |
+| cells | about 50,000 (ceiling 100,000) | 48,831 synthesized, 63,370 placed | 48,615, 63,362 | sign-off |
+| bench, coverage, mutants | bench under 40 s; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 5.6 s; 99.32% and 99.15%; 29 of 30 and 18 of 20 | 7.1 s; the same | sign-off |
+
+The release 1.2 figures come from the sign-off run with `--record` on the
+layout of the ECO stage (DEF SHA-256 `ffb5674db2ee...`), which the clean run
+rebuilt byte for byte, from the own checks of the clean run and from the
+flow's final timing and integration figures on that layout. The release 1.1
+column repeats the section below, except the SRAM figures and the supply
+current, which come from the same reports on release 1.1's layout. The
+accumulator loop, through bus, SLVT share, scan chains and four-state figures
+of release 1.1 hold for release 1.2 unchanged.
+
+What is closed for release 1.2: the reason for the RTL change from release
+1.1's power report (`runs/eco2.rst`), the function (bench, coverage and
+mutants on the patched RTL, and the gate's proof), the ECO stage on release
+1.1's database with only the change routed, its sign-off with the `[frozen]`
+table and goals and `power_mw` under 70 mW, every own check on the ECO layout,
+the equivalence of its routed netlist with the patched RTL, the hand-off views
+built by `make handoff-eco2`, and releases 1.0 and 1.1 rebuilt to their
+signed-off DEFs.
+
+What is open for release 1.2, besides the open items of releases 1.0 and 1.1
+below, which hold for it too:
+
+- `make check-views-eco2` fails on the same single arc as releases 1.0 and
+  1.1 (5.52 ps at SS against the check's 5 ps).
+- Nine windows that the change touches, on the new route of
+  `clknet_3_0__f_clk`, are read by no sign-off draw. The flow's deck over the
+  eleven tiles that hold them found a change in one stock rule only (M5.S.5,
+  +2) against release 1.1 (`runs/eco2.rst`).
+- The east channel's larger lead takes the read registers' hold at SS from
+  +39.2 to +25.6 ps at sign-off. The read registers would miss hold at about
+  140 ps of lead at SS, against 112.8 ps on bank 6.
+- The SRAM clock lead is measured by the flow's own timing, since sign-off
+  reports no lead. Bank 1 leads its own launching flip-flops by 45.7 ps at FF,
+  just over the 45 ps that the design review asks for (DR-10).
+- The re-tap's bound of 6 ps on the other branches of a tree net rests on
+  estimated wires and on two trials (`runs/eco2.rst`).
+- The gate's proof covers the logic of the patched RTL with `scan_en` low, not
+  the cell's timing or the shift mode.
 
 ## Release 1.1
 
-This commit of main is release 1.1. It adds one read-only register,
+Release 1.1 adds one read-only register,
 INPUT_STALLS at 0x018, which counts the `clk` cycles in which `eq_valid` is
 high and `eq_ready` is low, saturating at 65,535. Nothing else changes for
 the top: ports, pins, outline, budgets, modes and every other register are
@@ -81,18 +184,13 @@ hold for it too:
 - `make check-views-eco1` fails on the same single arc as release 1.0
   (5.52 ps at SS against the check's 5 ps).
 - Sign-off's DRC reads a fifth of the windows in each draw. Five draws on the
-  ECO layout read 18 of the 21 windows that the change touches, with markers
-  of stock rules alone. The other three, at the west edge, are read by no seed
-  drawn so far; the flow's own deck over the tiles that hold the change found
-  new markers of stock rules only there (`runs/eco1.rst`).
+  ECO layout read all but three of the windows that the change touches, with
+  markers of stock rules alone. The other three, at the west edge, were read
+  by seeds 16, 18 and 19 on the release 1.2 layout, which holds the change
+  unchanged (`runs/eco2.rst`).
 - That a clear wins over a stall in the same cycle is checked only as far as
   the ports show it, since the interface gives the clear no latency
   (`doc/verification.rst`).
-
-To build each release from a clean checkout:
-
-    make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
-    make signoff SIGNOFF_FLAGS=--release        # release 1.0
 
 `make signoff-eco1` rebuilds release 1.0's layout, checks that its DEF still
 has the SHA-256 of the signed-off one, runs the ECO stage, the sign-off of
@@ -183,14 +281,14 @@ release note, with the hand-off views and the known limits, is
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, units, floorplan, design review, verification, integration notes, release note, pictures |
-| `eco/` | release 1.1: the RTL, model, case and bench patches, the design description of the patched copy, and its make rules |
+| `eco/` | releases 1.1 and 1.2: the RTL, model, case and bench patches, the design descriptions of the patched copies, and their make rules |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | bit-exact reference model and its self-checks |
 | `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator, bad inputs of the own checks |
 | `constraints/` | SDC for the `func` and `shift` modes and for the layout |
-| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, release 1.1's ECO stage, reports and pictures |
-| `formal/` | the formal job on the phase unit's result queue |
-| `scripts/` | the project's own checks of targets that sign-off does not measure |
+| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, the ECO stages of releases 1.1 and 1.2, reports and pictures |
+| `formal/` | the formal job on the phase unit's result queue, and the proof of release 1.2's SRAM clock gate |
+| `scripts/` | the project's own checks of targets that sign-off does not measure, and the power breakdown of a sign-off run |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -236,6 +334,18 @@ patched copy (CI runs the same without coverage and mutants, as
 own checks on it, `make equivalence-eco1` proves its routed netlist equal to
 the patched RTL, and `make eco1-fault-clock-path` shows the ECO stage's
 clock-gate check failing on a gated leaf.
-`make picture picture-placement picture-congestion picture-eco1` draw the pictures in
+For release 1.2, `make eco2-test` runs the sign-off command's lock, design,
+bench, coverage and mutants on the patched copy (CI runs `make eco2-ci`: lock,
+design, bench and the gate's proofs), `make eco2` builds its layout, `make
+checks-eco2` runs the own checks on it, `make equivalence-eco2` proves its
+routed netlist equal to the patched RTL, `make prove-eco2` and `make
+prove-eco2-fault` run the gate's proof and refute its broken copies, `make
+final-timing-eco2` reports the SRAM clock leads and holds of releases 1.1 and
+1.2, `make power-breakdown-eco1` and `make power-breakdown-eco2` break each
+release's sign-off power down (the first with `POWER_RUN=` set to the folder
+of a release 1.1 sign-off run), `make drc-windows-eco2` and `make
+drc-tiles-eco2` list the DRC windows that the change touches and read them,
+and `make eco2-fault-structure` shows the ECO stage's structure check failing.
+`make picture picture-placement picture-congestion picture-eco1 picture-eco2` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
