@@ -87,8 +87,9 @@ each side. No released cell was moved, resized or removed.
 
 The gates cost the lead. Channel by channel, with the gates in and the
 released taps, the lead by release 1.0's rule (the mean clock arrival of all
-2,128 launching flip-flops against the mean of the channel's SRAM clock pins)
-fell to 32.8 ps (west) and 35.6 ps (east) at FF. Each channel buffer was then
+2,128 launching flip-flops against the mean of the channel's SRAM clock pins,
+both midway between early and late arrival, as release 1.0's tree step reads
+them) fell to 32.8 ps (west) and 35.6 ps (east) at FF. Each channel buffer was then
 tried on every inner ``clk`` tree net early enough, as in release 1.0, and
 the one with the least lead at FF above 45 ps, an edge under 50 ps at its
 input, and no other branch of that net moved by more than 6 ps, was kept.
@@ -242,7 +243,15 @@ signoff-eco2 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` rebuilt releases 1.0 and
 1.1 to their signed-off DEFs, ran the stage to the same DEF byte for byte
 (``ffb5674db2ee...``) and gave SIGNOFF PASS under the release bars (30 passed,
 4 not applicable, the record check holding the run to the recorded row), with
-all eight own checks passing, in 31 minutes. The clock-slew check read
+all eight own checks passing, in 31 minutes::
+
+  PASS  frozen       5 of 5 items passed, 175 s
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS shawville_cpe-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  CHECK clock_slew PASS SS/func worst 55.6 ps at clkbuf_leaf_5__014503_/A over 15433 pins, limit 60.0 ps; ...
+
+The clock-slew check read
 55.6 ps at SS as the worst of 15,433 tree pins, the gates' and the SRAM pins
 included; ``make final-timing-eco2`` puts the worst edge at 30.2 ps on the SRAM
 clock pins and 21.6 ps on the gates' pins (design review ER-6).
