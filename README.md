@@ -343,8 +343,10 @@ prove-eco2-fault` run the gate's proof and refute its broken copies, `make
 final-timing-eco2` reports the SRAM clock leads and holds of releases 1.1 and
 1.2, `make power-breakdown-eco1` and `make power-breakdown-eco2` break each
 release's sign-off power down (the first with `POWER_RUN=` set to the folder
-of a release 1.1 sign-off run), `make drc-windows-eco2` and `make
-drc-tiles-eco2` list the DRC windows that the change touches and read them,
+of a release 1.1 sign-off run), `make drc-windows-eco2` lists the DRC windows that the change touches and
+which of sign-off's draws read them (each draw made by `make
+eco2-drc-seedN`), `make drc-tiles-eco2` runs the flow's deck over the tiles
+of the windows that no draw reads,
 and `make eco2-fault-structure` shows the ECO stage's structure check failing.
 `make picture picture-placement picture-congestion picture-eco1 picture-eco2` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
