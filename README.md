@@ -43,7 +43,12 @@ PASS for release 1.1 (30 passed, 4 not applicable) and release 1.0 (29
 passed, 5 not applicable) again, each with its own checks passing, in 29 and
 42 minutes. The commits after `41028af` change documents, reports that build
 nothing (the final timing's edge lines, the DRC window and tile targets) and
-the wording of an open item. The record of the ECO is
+the wording of an open item. The README's commands were then run once more,
+as written here, from a clean checkout of `e4ba6e4`: release 1.2 (with
+`SIGNOFF_JOBS=8`) gave SIGNOFF PASS with its own checks passing and the same
+DEF in 31 minutes, and release 1.1 gave SIGNOFF PASS with its own checks
+passing in 51 minutes. Release 1.0's command was still running when work
+stopped, so that repeat has no result. The record of the ECO is
 `runs/eco2.rst`, and the release note, with what changed for the top owner, is
 `doc/release.rst`.
 
