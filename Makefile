@@ -14,6 +14,7 @@ include tools/bench.mk
 include tools/checks.mk
 include eco/eco.mk
 include eco/eco2.mk
+include flow/g1200.mk
 
 # reference model and its cases
 model-check:
