@@ -75,23 +75,26 @@ dict for {name master} $cells {
     gui::highlight_inst $name 4
 }
 
-# legend and a 10 um scale in the upper left corner, spaced in pixels
+# key and a 10 um scale below the die, spaced in pixels
+# the picture reaches past the die edge to hold the key, so that no label lies over a cell or a route
 set micron_per_pixel [expr {($x1 - $x0) / $::env(IMAGE_WIDTH)}]
-set x [expr {$x0 + 8 * $micron_per_pixel}]
-set y [expr {$y1 - 16 * $micron_per_pixel}]
-set step [expr {22 * $micron_per_pixel}]
-foreach {color text} [list \
-    #d01050 "SRAM clock gates  [dict size $cells]" \
-    #00a8b0 "nets routed again  [llength $nets]" \
-    #909090 "released cells and SRAMs" \
-] {
-    add_label -position [list $x $y] -anchor "left center" -color $color -size 14 $text
-    set y [expr {$y - $step}]
-}
-set y [expr {$y - $step}]
-gui::add_ruler $x $y [expr {$x + 10}] $y "" "" 0
-add_label -position [list [expr {$x + 5}] [expr {$y + 14 * $micron_per_pixel}]] -anchor "center" -color #606060 -size 14 "10 um"
+set die_bottom [expr {[[$block getDieArea] yMin] / $dbu}]
+set row [expr {38 * $micron_per_pixel}]
+set column [expr {450 * $micron_per_pixel}]
+set x [expr {$x0 + 16 * $micron_per_pixel}]
+set y [expr {$die_bottom - 1.2 * $row}]
+add_label -position [list $x $y] -anchor "left center" -color #d01050 -size 24 "SRAM clock gates  [dict size $cells]"
+add_label -position [list [expr {$x + $column}] $y] -anchor "left center" -color #00a8b0 -size 24 "nets routed again  [llength $nets]"
+set y [expr {$y - $row}]
+add_label -position [list $x $y] -anchor "left center" -color #909090 -size 24 "released cells and SRAMs"
 
+# the ruler is drawn dark, since its default cyan would read as a routed net
+set scale_x [expr {$x + $column}]
+gui::set_display_controls "Rulers" color #404040
+gui::add_ruler $scale_x $y [expr {$scale_x + 10}] $y "" "" 0
+add_label -position [list [expr {$scale_x + 12}] $y] -anchor "left center" -color #404040 -size 24 "10 um"
+
+set y0 [expr {min($y0, $die_bottom - 3.2 * $row)}]
 set area [lmap value [list $x0 $y0 $x1 $y1] { format %.1f $value }]
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)
 puts "eco2 picture: [dict size $cells] gates added, [llength $nets] nets routed again, area [join $area " "] um"

@@ -45,10 +45,11 @@ doc/eco1.png: $(ECO1_IMAGE_DEF) $(ECO1_IMAGE_CHANGE) flow/eco1_image.tcl $(PICTU
 # release 1.2 change on the layout of its ECO stage, from the stage's own change list
 ECO2_IMAGE_DEF = $(FLOW_DIR)/results/asap7/shawville_cpe/eco2/6_final.def
 ECO2_IMAGE_CHANGE = $(FLOW_DIR)/reports/asap7/shawville_cpe/eco2/eco2_change.txt
+ECO2_IMAGE_WIDTH = 1040
 .PHONY: picture-eco2
 picture-eco2: doc/eco2.png
 doc/eco2.png: $(ECO2_IMAGE_DEF) $(ECO2_IMAGE_CHANGE) flow/eco2_image.tcl $(PICTURE_DIR)/eco2_image_gui.tcl
-	IMAGE_DEF=$< IMAGE_CHANGE=$(ECO2_IMAGE_CHANGE) IMAGE_FILE=$(PROJECT_DIR)/$@ IMAGE_WIDTH=$(PICTURE_WIDTH) \
+	IMAGE_DEF=$< IMAGE_CHANGE=$(ECO2_IMAGE_CHANGE) IMAGE_FILE=$(PROJECT_DIR)/$@ IMAGE_WIDTH=$(ECO2_IMAGE_WIDTH) \
 		$(PICTURE_SHELL) $(PICTURE_DIR)/eco2_image_gui.tcl \
 		> $(PICTURE_DIR)/eco2_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/eco2_image.log; exit 1; }
 	grep '^eco2 picture' $(PICTURE_DIR)/eco2_image.log
