@@ -19,12 +19,20 @@ CHECK_SHIFT_SDC ?= constraints/shift.sdc
 CHECK_SRAM_MODEL ?= $(firstword $(wildcard tb/models/fakeram7_256x256.sv) $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v)
 CHECK_FOURSTATE_SOURCES ?= -f rtl/files.f $(sort $(wildcard tb/models/*.sv) $(CHECK_SRAM_MODEL))
 CHECK_FOURSTATE_BENCH ?= tb/fourstate_tb.sv
+CHECK_SCAN_FLUSH_BENCH ?= tb/scan_flush_tb.sv scripts/scan_en_shift_rule.sv
+
+# The through bus's word check of the bench, on the final netlist, runs only where a bench is given.
+CHECK_BUS_BENCH ?=
+CHECK_BUS_BENCH_NETLIST ?= $(CHECK_FINAL_NETLIST)
+CHECK_BUS_BENCH_RUNS ?= test=workload
+CHECK_BUS_BENCH_PERIOD ?= 0.941
 
 # An ECO adds flip-flops and cells after placement. Its final DEF, given here, is read in a second session, which
 # holds the chains and every other part of the floorplan check to the changed layout.
 CHECK_CHAIN_DEF ?=
 
 CHECK_MODELS = $(CHECK_BUILD)/models/asap7_cells.v
+comma := ,
 
 # $(call check_session,LOG,VARIABLES,SCRIPT)
 check_session = mkdir -p $(dir $(1)); $(2) $(CHECK_SESSION) $(3) > $(1) 2>&1; echo "session exit $$?" >> $(1)
@@ -46,10 +54,24 @@ check-floorplan:
 	  scripts/check_floorplan.tcl))
 	@$(call check_verdict,floorplan,$(CHECK_BUILD)/floorplan/check.log $(if $(CHECK_CHAIN_DEF),$(CHECK_BUILD)/floorplan/final.log))
 
-check-through-bus:
+check-through-bus: $(if $(CHECK_BUS_BENCH),$(CHECK_MODELS))
 	@$(call check_session,$(CHECK_BUILD)/through_bus/check.log,CHECK_NETLIST=$(CHECK_BUS_NETLIST), \
 	  scripts/check_through_bus.tcl)
-	@$(call check_verdict,through_bus,$(CHECK_BUILD)/through_bus/check.log)
+	@for run in $(if $(CHECK_BUS_BENCH),$(CHECK_BUS_BENCH_RUNS)); do \
+	  log=$(CHECK_BUILD)/through_bus/$$(echo $$run | tr '=,' '-_').log; \
+	  $(CHECK_SIMULATOR) -nospecify --timescale 1ns/1ps --top shawville_cpe_tb $(CHECK_BUS_BENCH) $(CHECK_BUS_BENCH_NETLIST) \
+	    -v $(CHECK_MODELS) -v $(CHECK_SRAM_MODEL) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(CHECK_BUS_BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  status=$$?; \
+	  words=$$(sed -n 's/.*through-bus words \([0-9]*\).*/\1/p' $$log); \
+	  cycles=$$(sed -n 's/^FIGURE through_cycles //p' $$log); \
+	  verdict=FAIL; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && [ "$$cycles" = 2 ] && verdict=PASS; \
+	  echo "PART through_bus $$run $$verdict $${words:-no} words, each after $${cycles:-no} cycles" >> $$log; \
+	  echo "session exit $$status" >> $$log; \
+	done
+	@$(call check_verdict,through_bus,$(CHECK_BUILD)/through_bus/check.log \
+	  $(foreach run,$(if $(CHECK_BUS_BENCH),$(CHECK_BUS_BENCH_RUNS)),$(CHECK_BUILD)/through_bus/$(subst $(comma),_,$(subst =,-,$(run))).log))
 
 check-slvt-share:
 	@$(call check_session,$(CHECK_BUILD)/slvt_share/check.log,CHECK_DESIGN=$(CHECK_SLVT_DESIGN), \
@@ -99,7 +121,7 @@ check-scan-flush: $(CHECK_MODELS)
 	@$(call check_session,$(CHECK_BUILD)/scan_flush/chains.log, \
 	  CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_CHAINS=$(CHECK_BUILD)/scan_flush/scan_chains.svh, \
 	  scripts/scan_chains.tcl)
-	@$(CHECK_SIMULATOR) -nospecify +incdir+$(CHECK_BUILD)/scan_flush --top scan_flush_tb tb/scan_flush_tb.sv \
+	@$(CHECK_SIMULATOR) -nospecify +incdir+$(CHECK_BUILD)/scan_flush --top scan_flush_tb $(CHECK_SCAN_FLUSH_BENCH) \
 	  $(CHECK_FINAL_NETLIST) -v $(CHECK_MODELS) -v $(CHECK_SRAM_MODEL) > $(CHECK_BUILD)/scan_flush/simulation.log 2>&1; \
 	  echo "session exit $$?" >> $(CHECK_BUILD)/scan_flush/simulation.log
 	@$(call check_verdict,scan_flush,$(CHECK_BUILD)/scan_flush/chains.log $(CHECK_BUILD)/scan_flush/simulation.log)
@@ -124,6 +146,7 @@ check-faults:
 CHECK_VIEWS ?= build/handoff
 CHECK_VIEWS_RESULTS ?= build/flow/results/asap7/shawville_cpe/eco
 CHECK_VIEWS_BUILD = $(CHECK_BUILD)/views
+CHECK_FUNC_SDC_SOURCE ?= $(dir $(CHECK_FUNC_SDC))flow.sdc
 
 # $(call check_script,LOG,ARGUMENTS)
 check_script = mkdir -p $(dir $(1)); $(CHECK_PYTHON) $(2) > $(1) 2>&1; echo "session exit $$?" >> $(1)
@@ -134,7 +157,7 @@ check-views:
 	@rm -rf $(CHECK_VIEWS_BUILD)
 	@mkdir -p $(CHECK_VIEWS_BUILD)
 	@-cp $(CHECK_FUNC_SDC) $(CHECK_VIEWS_BUILD)/func.sdc
-	@-sed '/set_driving_cell/d' $(dir $(CHECK_FUNC_SDC))flow.sdc > $(CHECK_VIEWS_BUILD)/flow.sdc
+	@-sed '/set_driving_cell/d' $(CHECK_FUNC_SDC_SOURCE) > $(CHECK_VIEWS_BUILD)/$(notdir $(CHECK_FUNC_SDC_SOURCE))
 	@for corner in SS FF; do \
 	  $(call check_session,$(CHECK_VIEWS_BUILD)/$$corner.log, \
 	    FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_VIEWS_RESULTS)/6_final.odb \

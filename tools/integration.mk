@@ -14,6 +14,10 @@ INTEGRATION_RECORD ?= runs/signoff.csv
 INTEGRATION_RECORD_NAME ?= shawville_cpe
 INTEGRATION_LIMITS ?= signoff/shawville_cpe.limits.toml
 INTEGRATION_SIGNOFF_REPORT ?= build/signoff/shawville_cpe/report.json
+INTEGRATION_SCRIPT ?= flow/report_integration.tcl
+INTEGRATION_FUNC_SDC ?= constraints/func.sdc
+INTEGRATION_SHIFT_SDC ?= constraints/shift.sdc
+INTEGRATION_FLOW_SDC ?= constraints/flow.sdc
 
 INTEGRATION_SESSIONS = SS-func FF-func SS-shift FF-shift SS-flow FF-flow
 
@@ -29,11 +33,12 @@ integration-figures:
 	@for session in $(INTEGRATION_SESSIONS); do \
 	  corner=$${session%-*}; mode=$${session#*-}; chains=; \
 	  [ $$session = SS-func ] && chains=$(INTEGRATION_CHAINS); \
+	  sdc=$(INTEGRATION_FLOW_SDC); [ $$mode = func ] && sdc=$(INTEGRATION_FUNC_SDC); [ $$mode = shift ] && sdc=$(INTEGRATION_SHIFT_SDC); \
 	  echo "session $$session"; \
-	  FLOW_HOME=$(FLOW_HOME) REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_SDC=constraints/$$mode.sdc \
+	  FLOW_HOME=$(FLOW_HOME) REPORT_CORNER=$$corner REPORT_MODE=$$mode REPORT_SDC=$$sdc \
 	    REPORT_ODB=$(INTEGRATION_ODB) REPORT_SPEF="$(INTEGRATION_SPEF)" REPORT_CHAINS="$$chains" \
 	    REPORT_RUN="$(INTEGRATION_RUN)" REPORT_OUT=$(INTEGRATION_BUILD)/$$session.txt \
-	    $(INTEGRATION_SESSION) flow/report_integration.tcl > $(INTEGRATION_BUILD)/$$session.log 2>&1 \
+	    $(INTEGRATION_SESSION) $(INTEGRATION_SCRIPT) > $(INTEGRATION_BUILD)/$$session.log 2>&1 \
 	    || { tail -5 $(INTEGRATION_BUILD)/$$session.log; exit 1; }; \
 	  [ -f $(INTEGRATION_BUILD)/$$session.txt ] || { echo "$$session wrote no report"; exit 1; }; \
 	done
