@@ -120,12 +120,13 @@ g1200-final: g1200-route
 # ECO stage on the routed database, for what the final extraction still finds; its result is the layout of record
 G1200_FINAL = $(FLOW_DIR)/results/asap7/shawville_cpe/$(G1200_NAME)_eco
 G1200_FINAL_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(G1200_NAME)_eco
+G1200_FILL = $(FILL) $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_SL) FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 G1200_ECO_STAMP = $(FLOW_DIR)/$(G1200_NAME)_eco.inputs
 $(G1200_ECO_STAMP): FORCE
 	mkdir -p $(dir $@)
 	{ sha256sum $(G1200_RESULTS)/6_final.odb $(G1200_RESULTS)/6_final.spef flow/g1200/eco.tcl flow/sram_pin_ends.tcl \
 		flow/route_layers.tcl constraints/g1200/layout.sdc constraints/g1200/budgets.sdc; \
-		echo 'FILL=$(FILL) $(G1200_STAGE_SETTINGS)'; } > $@.new
+		echo 'FILL=$(G1200_FILL) $(G1200_STAGE_SETTINGS)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(G1200_FINAL)/6_final.gds: $(G1200_ECO_STAMP)
@@ -133,7 +134,7 @@ $(G1200_FINAL)/6_final.gds: $(G1200_ECO_STAMP)
 	mkdir -p $(G1200_FINAL) $(G1200_FINAL_REPORTS)
 	ECO_ODB=$(G1200_RESULTS)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/g1200/layout.sdc ECO_SPEF=$(G1200_RESULTS)/6_final.spef \
 		RESULTS_DIR=$(G1200_FINAL) REPORTS_DIR=$(G1200_FINAL_REPORTS) PROJECT_DIR=$(PROJECT_DIR) \
-		DONT_USE_CELLS="$(G1200_DONT_USE)" FILL_CELLS="$(FILL)" \
+		DONT_USE_CELLS="$(G1200_DONT_USE)" FILL_CELLS="$(G1200_FILL)" \
 		$(LAYOUT_SHELL) flow/g1200/eco.tcl > $(G1200_FINAL)/eco.log 2>&1 || { tail -20 $(G1200_FINAL)/eco.log; exit 1; }
 	grep '^eco' $(G1200_FINAL)/eco.log
 	$(G1200_ORFS) FLOW_VARIANT=$(G1200_NAME)_eco do-6_report do-gds
@@ -143,8 +144,60 @@ $(G1200_FINAL)/6_final.gds: $(G1200_ECO_STAMP)
 g1200: g1200-final
 	$(MAKE) --no-print-directory $(G1200_FINAL)/6_final.gds
 
+# own checks, hand-off, views and integration figures of the grade
+G1200_LAYOUT_PREREQUISITES = g1200
+include flow/g1200_checks.mk
+
 # the grade from a clean checkout: the layout, the whole sign-off, then the own checks; either failing fails
 .PHONY: signoff-g1200
 signoff-g1200: g1200 g1200-synth
 	signoff run $(G1200_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) --no-print-directory checks-g1200 || status=1; exit $$status
+
+# the flow's final timing of releases 1.2 and the grade, one corner a session with sign-off's functional
+# constraints: slack by path class and port group, the SRAM clock leads and the read registers' hold
+.PHONY: final-timing-g1200
+final-timing-g1200:
+	mkdir -p $(G1200_FINAL_REPORTS)
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(G1200_FINAL)/6_final.odb REPORT_SPEF=$(G1200_FINAL)/6_final.spef \
+			REPORT_SDC=constraints/g1200/func.sdc $(LAYOUT_SHELL) flow/g1200/report_final.tcl \
+			> $(G1200_FINAL_REPORTS)/final_$$corner.rpt 2>&1 || { tail -5 $(G1200_FINAL_REPORTS)/final_$$corner.rpt; exit 1; }; \
+		grep '^sram\|^corner\|^clk\|^axi_clk' $(G1200_FINAL_REPORTS)/final_$$corner.rpt; \
+		for release in eco2 g1200_eco; do \
+			sdc=$$([ $$release = eco2 ] && echo constraints/func.sdc || echo constraints/g1200/func.sdc); \
+			REPORT_CORNER=$$corner REPORT_ODB=$(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.odb \
+				REPORT_SPEF=$(FLOW_DIR)/results/asap7/shawville_cpe/$$release/6_final.spef REPORT_SDC=$$sdc \
+				$(LAYOUT_SHELL) flow/g1200/report_classes.tcl > $(G1200_FINAL_REPORTS)/classes_$${release}_$$corner.rpt 2>&1 \
+				|| { tail -5 $(G1200_FINAL_REPORTS)/classes_$${release}_$$corner.rpt; exit 1; }; \
+		done; \
+	done
+
+# slack by path class on the placed design at SS and FF, with the layout's constraints
+.PHONY: place-timing-g1200
+place-timing-g1200:
+	mkdir -p $(G1200_REPORTS)
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(G1200_RESULTS)/3_place.odb REPORT_SDC=constraints/g1200/layout.sdc \
+			$(LAYOUT_SHELL) flow/g1200/report_classes.tcl > $(G1200_REPORTS)/place_classes_$$corner.rpt 2>&1 \
+			|| { tail -5 $(G1200_REPORTS)/place_classes_$$corner.rpt; exit 1; }; \
+		grep '^class\|^setup misses' $(G1200_REPORTS)/place_classes_$$corner.rpt; \
+	done
+
+# layout picture of the grade
+.PHONY: picture-g1200
+picture-g1200: doc/g1200.png
+doc/g1200.png: $(G1200_FINAL)/6_final.def flow/layout_image.tcl $(PICTURE_DIR)/layout_image_gui.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(PROJECT_DIR)/$@ IMAGE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_SHELL) $(PICTURE_DIR)/layout_image_gui.tcl \
+		> $(PICTURE_DIR)/g1200_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/g1200_image.log; exit 1; }
+
+# one sign-off draw of the DRC windows with another seed on the grade's layout, and the windows that the record
+# run and the seeds read
+G1200_DRC_SEEDS = 2 3 4 5
+g1200-drc-seed%:
+	signoff run $(G1200_SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff/$(G1200_NAME)-drc-seed$*
+
+.PHONY: drc-windows-g1200
+drc-windows-g1200:
+	$${PYTHON_EXE:-python3} flow/drc_windows.py build/signoff/shawville_cpe_g1200/drc \
+		$(foreach seed,$(G1200_DRC_SEEDS),build/signoff/$(G1200_NAME)-drc-seed$(seed)/drc)

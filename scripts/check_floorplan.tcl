@@ -7,12 +7,25 @@ set chain_count 16
 set chain_balance 0.05
 set sram_master [check_arg SRAM_MASTER fakeram7_256x256]
 
-# make assignments of a settings file, last one wins
-proc read_make_settings {path} {
-  set settings {}
-  set text [string map [list "\\\n" " "] [read [open $path]]]
+# make assignments of a settings file and of the files it includes, in make's order, last one wins
+proc read_make_settings {path {settings {}}} {
+  set channel [open $path]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
   foreach line [split $text "\n"] {
     regsub {#.*$} $line "" line
+    if {[regexp {^\s*(-?include|sinclude)\s+(.*?)\s*$} $line -> directive names]} {
+      foreach name [make_include_paths $path $names] {
+        if {[file readable $name]} {
+          set settings [read_make_settings $name $settings]
+        } elseif {$directive eq "include"} {
+          error "$path includes $name, which cannot be read"
+        } else {
+          check_note "$path: $name, included if present, is not there"
+        }
+      }
+      continue
+    }
     if {[regexp {^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?=|:=|\+=|=)\s*(.*?)\s*$} $line -> name operator value]} {
       if {$operator eq "+=" && [dict exists $settings $name]} {
         set value "[dict get $settings $name] $value"
@@ -23,6 +36,17 @@ proc read_make_settings {path} {
     }
   }
   return $settings
+}
+
+# An include may name PROJECT_DIR, which the flow's make is given as the folder that the check runs from. Any
+# other variable would need make itself.
+proc make_include_paths {path names} {
+  set project [check_arg PROJECT_DIR [pwd]]
+  set names [string map [list "\$(PROJECT_DIR)" $project "\${PROJECT_DIR}" $project] $names]
+  if {[string first "\$" $names] >= 0} {
+    error "$path: include $names cannot be read without make"
+  }
+  return $names
 }
 
 proc setting {settings name} {
@@ -132,6 +156,23 @@ check_main floorplan [check_arg PART] {
   }
   if {$core_x0 < $die_x0 || $core_y0 < $die_y0 || $core_x1 > $die_x1 || $core_y1 > $die_y1} {
     check_fail "outline: the core is not inside the die"
+  }
+
+  # outline against the flow settings
+  foreach name {DIE_AREA CORE_AREA} box [list [list $die_x0 $die_y0 $die_x1 $die_y1] [list $core_x0 $core_y0 $core_x1 $core_y1]] {
+    set value [setting $settings $name]
+    if {[llength $value] != 4 || [lsearch -not [lmap number $value {string is double -strict $number}] 1] >= 0} {
+      check_fail "outline: the flow settings give no $name of four numbers ('$value')"
+      continue
+    }
+    puts "$name in the flow settings: $value"
+    foreach expected $value actual $box {
+      if {abs($expected - $actual) > 0.0005} {
+        check_fail [format "outline: %s of the design is %s, the flow settings give %s" $name \
+          [join [lmap number $box {format %.3f $number}]] $value]
+        break
+      }
+    }
   }
 
   # utilization at floorplan
@@ -313,6 +354,7 @@ check_main floorplan [check_arg PART] {
   # routing layers
   set lowest [setting $settings MIN_ROUTING_LAYER]
   set highest [setting $settings MAX_ROUTING_LAYER]
+  puts "signal layers in the flow settings: '$lowest' to '$highest'"
   if {$lowest ne "M2" || $highest ne "M7"} {
     check_fail "layers: the flow settings route signals on '$lowest' to '$highest', M2 to M7 expected"
   }

@@ -66,10 +66,60 @@ lassign [misses] setup_count setup_worst hold_count hold_worst
 puts [format "eco before: %d setup misses (worst %.1f ps), %d ends under the hold target (worst %.1f ps)" \
     $setup_count $setup_worst $hold_count $hold_worst]
 
-if {$setup_count || $hold_count} {
+# The tree stage repaired the through-bus inputs' hold against estimated clock arrivals. Once extracted, every
+# one of them has far more hold at FF than it needs, while their setup at SS is the block's least, because each
+# ps of delay at FF costs about two at SS. Hold buffers are taken off such a path, nearest the port first, while
+# its hold at FF stays 8 ps above the target: with 3 ps, the routed and extracted result read +10.1 ps at FF.
+set trim_setup 30.0
+set trim_hold [expr {$hold_target + 8.0}]
+set trims {}
+foreach port [get_ports {thru_in_data[*] thru_in_ctrl[*]}] {
+    set setup [lindex [find_timing_paths -from $port -path_delay max -scene slow] 0]
+    set hold [lindex [find_timing_paths -from $port -path_delay min -scene fast] 0]
+    if {$setup eq "" || $hold eq ""} { error "no path from [get_full_name $port]" }
+    if {[get_property $setup slack] >= $trim_setup} continue
+    set left [get_property $hold slack]
+    set previous ""
+    foreach point [get_property $hold points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {![get_property $pin is_port]} {
+            set cell [get_full_name [get_property $pin instance]]
+            if {$previous ne "" && [lindex $previous 0] eq $cell && [get_property $pin direction] eq "output" \
+                && [regexp {^hold\d+$} $cell]} {
+                set delay [expr {$arrival - [lindex $previous 1]}]
+                if {$left - $delay >= $trim_hold} {
+                    lappend trims $cell
+                    set left [expr {$left - $delay}]
+                }
+            }
+            set previous [list $cell $arrival]
+        }
+    }
+}
+
+if {$setup_count || $hold_count || [llength $trims]} {
     set before [net_signatures]
     remove_fillers
     global_route -start_incremental
+
+    # each trimmed buffer's loads move to its input net
+    set block [ord::get_db_block]
+    foreach name $trims {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        if {[llength [$output getBTerms]]} { error "$name drives a port" }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "eco: [llength $trims] hold buffers taken off the through-bus inputs"
 
     # A general hold repair padded thousands of ends that met. Each end that misses gets one buffer in front of
     # its pin instead, and the rounds go on while any misses.
