@@ -260,3 +260,98 @@ layout's records and the kit's Liberty.
      - ``make prove-eco2`` (proved) and ``make prove-eco2-fault`` (the gate
        held open, and opened by the request, both refuted), and the power
        table of ``runs/eco2.rst``
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, a 1.2 GHz speed grade of release 1.2 laid out anew,
+was reviewed against the requirements, the grade's proposed limits, the
+released layout's records and the kit's Liberty. Six findings were fixed in the
+plan, and one (ER-14) was found not to hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - ER-8
+     - The layout's constraints of release 1.0 time ``scan_en`` on ``clk``
+       with a budget of 380 ps. At 833 ps its paths miss by about 36 ps, and
+       the SE pins of the SRAM clock gates by up to 93 ps, so they would lead
+       the worst paths and draw the Vt swap onto the ``scan_en`` tree,
+       although sign-off holds ``scan_en`` by case analysis in both modes.
+     - high
+     - The grade's layout constraints time ``scan_en`` at the shift period
+       (a multicycle of 12 ``clk`` or 6 ``axi_clk`` cycles for setup, hold at
+       the launching edge, with its repair kept), and the Vt stage ranks
+       endpoints by functional slack and fails on a ``scan_en`` start. The
+       integration notes restrict changes of ``scan_en`` to stopped clocks or
+       the shift period. Sign-off's constraints keep the locked budgets.
+     - the placed timing by class in ``runs/g1200.rst`` (no ``scan_en`` path
+       among the worst), the Vt stage's check, the scan flush's assertion of
+       the rule (seen to fail on a change 1 ns before an edge), and the
+       integration notes' scan section
+   * - ER-9
+     - The SRAM tap rule takes the least lead above 45 ps at FF with no upper
+       bound, and a rebuilt tree can land near the lead at which the read
+       registers miss hold (about 140 ps at SS). The SRAM budgets took the
+       lead as 100 ps where the derated early and late means lie 134.6 ps
+       apart.
+     - medium
+     - The tap must also leave the read registers at least +15 ps of hold at
+       SS and FF, with a delay cell on the channel net where no tap meets
+       both. The budgets are counted from derated early and late arrivals.
+     - each SRAM's lead at SS and FF and the read registers' hold in
+       ``runs/g1200.rst`` (``make final-timing-g1200``), and sign-off's hold
+       at SS and FF
+   * - ER-10
+     - The plan held the read registers beside their SRAMs, which release
+       1.0 tried in run ``bank-regions`` and dropped (2,270 overflowing tracks,
+       64.1 ps lost).
+     - medium
+     - The read registers are placed freely, and the read path's budget
+       counts the M6 crossing of the field.
+     - the grade's global-route overflow and its SRAM read paths in
+       ``runs/g1200.rst``
+   * - ER-11
+     - The floorplan check holds the starting utilization of the fixed core
+       to 52% within one point, so the scan-swapped area may grow by only
+       509 um2 over release 1.0's 8,506 um2, while mapping for a shorter
+       period can grow it far more.
+     - medium
+     - The scan-swapped area is checked against about 9,015 um2 after the
+       first synthesis, structure is preferred to size, and a start over 53%
+       is listed as a miss.
+     - the ``floorplan`` check on the grade's placed design (52.48%) and the
+       synthesis table of ``runs/g1200.rst``
+   * - ER-12
+     - From release 1.0's figures less 108 ps, ``dr_ready`` into the output
+       queue head misses by about 36 ps, and the ``eq_`` and ``thru_in_``
+       inputs keep under 20 ps, with hold buffers on ``thru_in_`` that SLVT
+       would eat into.
+     - medium
+     - ``dr_ready`` is a path class of the trial, with an RTL change allowed
+       that lets ``dr_ready`` select last. The through bus keeps its slower
+       cells where hold at FF needs them.
+     - the placed and final slack of every port group in ``runs/g1200.rst``
+       (``dr_ready`` kept +67.7 ps placed, so no RTL change was made),
+       sign-off's port slack at SS and hold at FF, and the locked testbench
+   * - ER-13
+     - The plan said that every port share shrinks by 108 ps, where the AXI
+       share shrinks by 216 ps, and counted the gap from release 1.0's
+       +27.8 ps instead of release 1.2's +31.1 ps.
+     - low
+     - The plan gives the shares in a table and the gap as about 80 ps at
+       sign-off and 93 ps by the layout's timer.
+     - none beyond the port table of ``runs/g1200.rst``
+   * - ER-14
+     - The power estimate was said to leave out the SLVT leakage.
+     - low
+     - None: the SRAM view gives each SRAM 128.9 uW of leakage, so the eight
+       SRAMs take 1.03 of the 1.06 mW, and SLVT on 28% of the cells would add
+       about 0.2 mW.
+     - the grade's power table with its leakage in the integration notes

@@ -11,8 +11,8 @@ G1200_LAYOUT_SDC = constraints/g1200/layout.sdc
 G1200_SHIFT_SDC = constraints/shift.sdc
 G1200_BENCH_PERIOD = 0.833
 
-.PHONY: checks-g1200 equivalence-g1200 handoff-g1200 check-views-g1200 compare-lef-g1200 integration-figures-g1200 \
-	g1200-check-faults
+.PHONY: checks-g1200 equivalence-g1200 handoff-g1200 check-views-g1200 probe-views-g1200 compare-lef-g1200 \
+	integration-figures-g1200 g1200-check-faults
 
 # The grade is placed anew on release 1.0's floorplan, so utilization and the placed design are read from its own
 # flow results and the final DEF of the layout of record in a second session. The bench's through-bus word check
@@ -75,6 +75,13 @@ check-views-g1200:
 	$(MAKE) --no-print-directory -f tools/checks.mk check-views CHECK_BUILD=$(G1200_CHECK_BUILD) \
 	  CHECK_VIEWS=$(G1200_HANDOFF) CHECK_VIEWS_RESULTS=$(G1200_LAYOUT) CHECK_FUNC_SDC=$(G1200_FUNC_SDC) \
 	  CHECK_FUNC_SDC_SOURCE=$(G1200_BUDGETS_SDC)
+
+# probe of one arc of the view check on the same layout, after check-views-g1200, which leaves its constraints there
+G1200_VIEW_PROBE_ARC ?= dr_ready fall setup
+
+probe-views-g1200:
+	$(MAKE) --no-print-directory -f tools/checks.mk probe-views CHECK_BUILD=$(G1200_CHECK_BUILD) \
+	  CHECK_VIEWS_RESULTS=$(G1200_LAYOUT) "VIEW_PROBE_ARC=$(G1200_VIEW_PROBE_ARC)"
 
 # The grade takes release 1.2's slot at the top: a pin or outline difference fails, any other is listed.
 G1200_REFERENCE_LEF ?= $(ECO2_HANDOFF)/shawville_cpe.lef

@@ -47,3 +47,19 @@ shawville_cpe-eco2,setup_slack_ns,0.031087
 shawville_cpe-eco2,synth_cells,48831
 shawville_cpe-eco2,timed_endpoints,57606
 shawville_cpe-eco2,wire_length_um,709870
+shawville_cpe_g1200,bench_full_rate_end_ns,18532
+shawville_cpe_g1200,bench_ptrs_latency_cycles,32
+shawville_cpe_g1200,bench_symbol_cycles,792
+shawville_cpe_g1200,bench_through_cycles,2
+shawville_cpe_g1200,cell_area_um2,10710.4
+shawville_cpe_g1200,core_area_um2,59167.2
+shawville_cpe_g1200,die_area_um2,60222.6
+shawville_cpe_g1200,excepted_endpoints,0
+shawville_cpe_g1200,exceptions,2
+shawville_cpe_g1200,hold_slack_ns,0.012448
+shawville_cpe_g1200,period_ns,0.833
+shawville_cpe_g1200,power_mw,70.5777
+shawville_cpe_g1200,setup_slack_ns,0.020446
+shawville_cpe_g1200,synth_cells,50709
+shawville_cpe_g1200,timed_endpoints,57606
+shawville_cpe_g1200,wire_length_um,717306

@@ -34,24 +34,23 @@ foreach name $srams {
     }
 }
 
-# cell and wire delay of a reported path: the step into an input pin is wire, into an output pin is cell
-proc split_delay {report} {
+# cell and wire delay of a path's data part: the step into an input pin is wire, into an output pin is cell
+proc split_delay {path_end} {
     set cell 0.0
     set wire 0.0
-    set in_path 0
-    foreach line [split $report "\n"] {
-        if {[regexp {^\s+([-\d.]+)\s+([-\d.]+)\s+[\^v]\s+(\S+)\s+\((\S+)\)} $line -> delay time pin master]} {
-            if {[string match "*/*" $pin]} {
-                set direction [get_property [get_pins $pin] direction]
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+            set step [expr {$arrival - $previous}]
+            if {[get_property $pin is_port] || [get_property $pin direction] eq "input"} {
+                set wire [expr {$wire + $step}]
             } else {
-                set direction port
-            }
-            if {$direction eq "input"} {
-                set wire [expr {$wire + $delay}]
-            } elseif {$direction eq "output"} {
-                set cell [expr {$cell + $delay}]
+                set cell [expr {$cell + $step}]
             }
         }
+        set previous $arrival
     }
     list $cell $wire
 }
@@ -63,12 +62,13 @@ proc class_line {name side args} {
         puts [format "class %-22s %-5s none" $name $side]
         return
     }
+    # the paths come grouped by clock, so the worst is looked for among them
     set worst [lindex $paths 0]
+    foreach path $paths { if {[$path slack] < [$worst slack]} { set worst $path } }
     set slack [sta::time_sta_ui [$worst slack]]
     set failing 0
     foreach path $paths { if {[sta::time_sta_ui [$path slack]] < 0} { incr failing } }
-    with_output_to_variable report { report_checks -path_delay $side {*}$args -format full -fields {input_pin} -digits 1 }
-    lassign [split_delay $report] cell wire
+    lassign [split_delay $worst] cell wire
     puts [format "class %-22s %-5s slack %7.1f ps  cells %6.1f ps  wires %6.1f ps  failing %5d of %5d  %s -> %s" \
         $name $side $slack $cell $wire $failing [llength $paths] \
         [get_full_name [lindex [[$worst path] pins] end]] [get_full_name [lindex [[$worst path] pins] 0]]]
