@@ -148,9 +148,20 @@ g1200: g1200-final
 G1200_LAYOUT_PREREQUISITES = g1200
 include flow/g1200_checks.mk
 
-# the grade from a clean checkout: the layout, the whole sign-off, then the own checks; either failing fails
+# Release 1.2 must rebuild to its signed-off layout, itself made on releases 1.0 and 1.1, and its final DEF is the
+# start of the grade's frozen check.
+RELEASED_ECO2_DEF_SHA256 = ffb5674db2ee6b542b2a1b3b9e5f04030d6274149afa395fd01e0895250cb275
+.PHONY: released-layout-eco2
+released-layout-eco2: released-layout-eco1
+	$(MAKE) --no-print-directory eco2
+	@echo "$(RELEASED_ECO2_DEF_SHA256)  $(ECO2)/6_final.def" | sha256sum --check --quiet \
+		|| { echo "the rebuilt release 1.2 DEF is not the released one"; exit 1; }
+	@echo "release 1.2 DEF rebuilt with SHA-256 $(RELEASED_ECO2_DEF_SHA256)"
+
+# the grade from a clean checkout: releases 1.0 to 1.2 rebuilt and checked, the grade's layout, the whole
+# sign-off, then the own checks; any of them failing fails
 .PHONY: signoff-g1200
-signoff-g1200: g1200 g1200-synth
+signoff-g1200: released-layout-eco2 g1200 g1200-synth
 	signoff run $(G1200_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 		$(MAKE) --no-print-directory checks-g1200 || status=1; exit $$status
 
@@ -194,10 +205,11 @@ doc/g1200.png: $(G1200_FINAL)/6_final.def flow/layout_image.tcl $(PICTURE_DIR)/l
 # one sign-off draw of the DRC windows with another seed on the grade's layout, and the windows that the record
 # run and the seeds read
 G1200_DRC_SEEDS = 2 3 4 5
+G1200_DRC_RECORD ?= build/signoff/shawville_cpe_g1200
 g1200-drc-seed%:
 	signoff run $(G1200_SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff/$(G1200_NAME)-drc-seed$*
 
 .PHONY: drc-windows-g1200
 drc-windows-g1200:
-	$${PYTHON_EXE:-python3} flow/drc_windows.py build/signoff/shawville_cpe_g1200/drc \
+	$${PYTHON_EXE:-python3} flow/drc_windows.py $(G1200_DRC_RECORD)/drc \
 		$(foreach seed,$(G1200_DRC_SEEDS),build/signoff/$(G1200_NAME)-drc-seed$(seed)/drc)
