@@ -308,6 +308,16 @@ buffer is tapped from ``clknet_3_0__f_clk`` and the east one from
 the SRAM branch still leads by more than 45 ps at FF (Shawville-CPE run
 records, release 1.2 ECO).
 
+The 1.2 GHz grade is placed anew on this floorplan, with the same die, SRAM
+places and orientations, channels, pins, bands and grid, made by the same
+scripts. Its tree stage holds each SRAM's clock gate off the ``clk`` net while
+the tree is built, then moves it beside the SRAM's own BUFx12f and hangs the
+four gates of a channel on one channel buffer. That buffer takes the tap with
+the least lead at FF over each SRAM's own launching flip-flops above 50 ps
+that also leaves the read registers at least 15 ps of hold at SS and FF: the
+west channel from ``clknet_3_2__f_clk``, the east one from
+``clknet_3_3__f_clk`` (Shawville-CPE run records, release 1.3).
+
 The lead covers the SRAMs' 50 ps hold with the uncertainty and the derates, so
 that no hold buffer is needed on the 2,128 SRAM inputs. It also gives the read
 data as much time again. Setup and hold are then repaired at SS and FF with a

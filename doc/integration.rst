@@ -10,6 +10,103 @@ the north. Each copy takes the equalizer stream and its configuration on the
 west edge, sends the derotated stream from the east edge, and carries the
 precoder's antenna-sample bus from its south edge to its north edge.
 
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+The grade is a second part of the same block that runs ``clk`` at 1.2 GHz
+(833 ps) and ``axi_clk`` at 600 MHz (1,666 ps), still divided by two from
+``clk`` outside the block and synchronous to it. Its function, cycle
+behaviour, ports, registers, modes, outline, pins and supply pins are release
+1.2's, so its LEF takes release 1.2's slot at the top. Release 1.2 at
+1.0625 GHz stays the part of record. The grade was laid out anew on release
+1.0's floorplan (Shawville-CPE run records, release 1.3), and every other
+section of these notes holds for it except where this section says otherwise.
+Its figures come from ``make integration-figures-g1200`` on the grade's layout
+of record (run ``g1200_eco``, DEF SHA-256 ``9910f024de2d...``) and from its
+sign-off run with ``--record`` (``build/signoff/g1200-record``), which read
+the same layout.
+
+What the top changes for the grade is the clock periods and the views: the
+grade's timing views at SS and FF (built for 833 ps by ``make
+handoff-g1200``), its netlist, SPEF and GDS, and its constraints
+(``constraints/g1200/func.sdc`` with ``constraints/g1200/budgets.sdc``, and
+release 1.0's ``constraints/shift.sdc``). Every port budget keeps its value in
+picoseconds, so the block's own share of a ``clk`` port path is 108 ps
+shorter than in release 1.2, and of an AXI path 216 ps shorter. The hand-off
+SDC names ``u_symbol_buffer.u_rotation_queue.gen_entry[4].stored[20]$_DFF_P_``
+as the reference flip-flop of the ``clk`` port budgets and
+``u_axi_regs.s_axi_rdata[0]$_DFF_P_`` for ``axi_clk``. The LEF differs from
+release 1.2's only in the order of the supply pins and in SLVT implant
+obstructions over the die, since the grade holds SLVT cells (``make
+compare-lef-g1200``).
+
+``scan_en`` may change only while both clocks run at the shift period
+(10 ns) or are stopped. The grade's layout times ``scan_en`` at the shift
+period and repairs its hold, and sign-off holds it at 0 in the functional mode
+and at 1 in shift, so no ``scan_en`` path was ever timed at 833 ps. Scan shift
+itself is unchanged at 100 MHz in 16 chains.
+
+.. list-table:: Power on the workload (release 1.3, sign-off run ``g1200-record``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - grade
+   * - power, typical corner, 62,033 cycles
+     - 65.39 mW (58.4 us)
+     - 70.58 mW (51.7 us)
+   * - SRAMs: instance power and sign-off's fixed 5 mW each (40 mW)
+     - 43.61 mW
+     - 43.97 mW
+   * - clock tree
+     - 3.45 mW
+     - 4.05 mW
+   * - leakage
+     - 1.06 mW
+     - 1.10 mW
+   * - static drop, worse rail (``VDD``)
+     - 1.11% (7.74 mV)
+     - 1.34% (9.36 mV)
+   * - mean supply current at 0.7 V
+     - 93.4 mA
+     - 100.8 mA
+   * - SLVT share
+     - 0%
+     - 0.35% (253 of 71,543 cells)
+
+The grid of the top must supply about 101 mA to each copy of the grade, about
+0.81 A for eight. The drop inside the block is 1.34% of the supply, so with a
+limit of 3% per rail for the chip the grid of the top may drop 1.66% (11.6 mV)
+at the straps. Of the 1.10 mW of leakage, the eight SRAMs take 1.03 mW.
+
+.. list-table:: Mean clock insertion (run ``g1200_eco``, functional constraints, midway between early and late)
+   :header-rows: 1
+
+   * - mean
+     - release 1.2 at SS
+     - grade at SS
+     - release 1.2 at FF
+     - grade at FF
+   * - ``clk`` flip-flops
+     - 321.8 ps
+     - 315.7 ps
+     - 199.7 ps
+     - 194.5 ps
+   * - SRAM clock pins
+     - 227.8 ps
+     - 221.4 ps
+     - 144.2 ps
+     - 135.2 ps
+   * - ``axi_clk`` flip-flops
+     - 328.2 ps
+     - 319.0 ps
+     - 190.3 ps
+     - 188.3 ps
+
+Setup at SS is +20.4 ps and hold at FF +12.4 ps at sign-off, in both modes.
+The SRAM clock pins lead their own launching flip-flops by at least 56.3 ps
+at FF.
+
 Release 1.2
 -----------
 

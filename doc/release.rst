@@ -1,6 +1,47 @@
 Shawville-CPE release note
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second part of the block, the 1.2 GHz grade, which runs
+``clk`` at 833 ps and ``axi_clk`` at 1,666 ps, divided by two from ``clk`` and
+synchronous to it. It is release 1.2's function, synthesized anew for the
+shorter period and laid out anew on release 1.0's floorplan, with no RTL
+change of its own (Shawville-CPE run records, release 1.3). Its layout is
+built by ``make g1200`` and signed off by ``make signoff-g1200``. Release 1.2
+at 1.0625 GHz stays the part of record, and releases 1.0, 1.1 and 1.2 still
+rebuild to their signed-off DEFs. The commit of the release and the runs that
+signed each part off are named in the README.
+
+What changes for the top when it takes the grade:
+
+* The clock periods: ``clk`` at 833 ps and ``axi_clk`` at 1,666 ps. Every port
+  budget keeps its value in picoseconds, so the block's own share of each port
+  path is 108 ps shorter on ``clk`` and 216 ps shorter on ``axi_clk``.
+* The views: GDS, final netlist, SPEF, timing views at SS and FF for 833 ps,
+  and the constraints ``constraints/g1200/func.sdc`` (with
+  ``constraints/g1200/budgets.sdc``), built by ``make handoff-g1200`` into
+  ``build/handoff-g1200/``. Placement, clock trees, scan order and routing are
+  new, so the scan chain order file is new too.
+* The LEF lists the same pins with the same shapes, layers and places, the
+  same outline and the same supply pins, so it takes release 1.2's slot. It
+  differs in the order in which the supply pins are written and in SLVT implant
+  obstructions over the die.
+* Power on the workload is 70.58 mW against 65.39 mW, the mean supply current
+  100.8 mA against 93.4 mA, and the static drop 1.34% against 1.11%
+  (Shawville-CPE integration notes, Release 1.3).
+* ``scan_en`` may change only while the clocks run at the shift period or are
+  stopped.
+
+What does not change: the function and every register, the cycle behaviour at
+the ports, the modes, the outline, the pins and pin order, the supply pins,
+shift mode at 100 MHz with its constraints, and the 16 scan chains with
+chain 15 on ``axi_clk``.
+
+``make check-views-g1200`` holds the grade's views to its layout and passes:
+every arc is within 1.17 ps at SS and 0.37 ps at FF.
+
 Release 1.2
 -----------
 

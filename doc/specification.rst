@@ -472,6 +472,10 @@ together. At the block's pins ``axi_clk`` may lead or lag ``clk`` by up to 30 ps
 Only the AXI slave and the staged and committed map registers run on
 ``axi_clk``.
 
+The 1.2 GHz grade of release 1.3 runs ``clk`` at 833 ps and ``axi_clk`` at
+1,666 ps, in the same relation. Its function and cycle behaviour are those
+given here, so every figure in cycles holds for it unchanged.
+
 Transfers between the clocks work at either phase of ``axi_clk``. Events of
 the core (sticky errors, counters, saturation flags, last phases) are kept in
 ``clk`` flip-flops that the AXI slave reads as synchronous data. A request from
@@ -546,4 +550,5 @@ Releases 1.1 and 1.2 leave the frozen RTL in place. Their changes are kept as
 patches in ``eco/``, which make applies to a copy of the RTL, the model and the
 testbench, so that the frozen files still build release 1.0. Release 1.2 adds
 one patch of the RTL, applied after those of release 1.1, and changes neither
-the model nor the testbench.
+the model nor the testbench. The 1.2 GHz grade of release 1.3 synthesizes
+the RTL of release 1.2 for its shorter period and adds no patch.

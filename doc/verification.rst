@@ -211,3 +211,29 @@ checks cover (the gate's setup and hold at ``ENA`` and ``SE``). Scan mode is
 not proved, since ``scan_en`` is tied low. Each SRAM's power is also set
 against its access count in the run record (``runs/eco2.rst``): every SRAM
 clock pin toggles exactly twice for each access on the workload.
+
+Release 1.3, the 1.2 GHz grade
+------------------------------
+
+The grade synthesizes release 1.2's patched RTL, so its bench, model and cases
+are release 1.1's, unchanged, in the copy in ``build/g1200/src``. Its design
+description (``eco/shawville_cpe-g1200.json``) runs the bench with ``clk`` at
+0.833 ns. There the twelve runs pass in RTL and on both netlists, coverage is
+99.32% of lines and 99.15% of branches, and 29 of the sign-off command's 30
+mutants are caught (18 of 20 in control logic), with release 1.2's three
+survivors in the phase unit (``make g1200-test``). The own checks add the
+through bus's word check on the grade's final netlist at 0.833 ns: in every
+one of the twelve runs, every word left exactly two cycles after it entered,
+unchanged (``make checks-g1200``).
+
+The grade's layout constraints give ``scan_en`` a multicycle path of the shift
+period, which rests on the rule that ``scan_en`` changes only while the clocks
+run at the shift period or are stopped. The scan flush simulation binds an
+assertion of that rule into its bench (``scripts/scan_en_shift_rule.sv``): no
+rising ``clk`` edge may come less than 9,996 ps after a change of
+``scan_en``, none in the same time step as a change, and ``scan_en`` may not
+be unknown at an edge. ``make g1200-check-faults`` shows it failing on a
+stimulus that changes ``scan_en`` 1 ns before a shift edge. The flush bench of
+every release holds ``scan_en`` high from its start, so in the flush itself
+the assertion sees no change to judge, and the rule rests on the integration
+notes for the top's own scan control.

@@ -23,3 +23,7 @@ closure,clean make signoff with the release bars,4,63188,32276,27.8,0.0,12.7,7,0
 eco1-first,release 1.1 ECO on closure with the router free and sign-off without drc,4,63352,,28.1,0.0,12.4,,,runs/eco1.rst
 eco1,release 1.1 ECO on closure with only the change routed and full sign-off,4,63362,32295,27.7,0.0,12.7,,0,runs/eco1.rst
 eco2,release 1.2 SRAM clock gates on eco1 with only the change routed and full sign-off,4,63370,,31.1,0.0,12.7,,0,runs/eco2.rst
+g1200-place,release 1.3 grade: release 1.2's RTL synthesized for 833 ps and placed on release 1.0's floorplan,4,58254,,19.3,0.0,,,,runs/g1200.rst
+g1200-r1,release 1.3 grade: first layout in LVT and RVT with sign-off's slack and electrical checks,4,,,5.8,0.0,11.5,11,0,runs/g1200.rst
+g1200-r2,release 1.3 grade: Vt stage at 10 ps and through-bus hold buffers trimmed to 15 ps,4,,,9.3,0.0,10.1,11,0,runs/g1200.rst
+g1200,release 1.3 grade: Vt stage at 20 ps at global route and trim to 20 ps; full sign-off with record,4,71543,10710.4,20.4,0.0,12.4,11,0,runs/g1200.rst
