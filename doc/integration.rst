@@ -902,3 +902,7 @@ These were not run:
 * any timing of ``scan_en`` changes in the sign-off modes, and any at-speed
   capture, for which no constraints exist,
 * dynamic drop and current density at the power pins.
+
+The same holds for the 1.2 GHz grade. Its ``scan_en`` was timed only by the
+layout's own constraints, at the shift period, and its integration figures
+cover SS and FF only.

@@ -204,7 +204,7 @@ doc/g1200.png: $(G1200_FINAL)/6_final.def flow/layout_image.tcl $(PICTURE_DIR)/l
 
 # one sign-off draw of the DRC windows with another seed on the grade's layout, and the windows that the record
 # run and the seeds read
-G1200_DRC_SEEDS = 2 3 4 5
+G1200_DRC_SEEDS = 2 3 4 5 6 7 8 9
 G1200_DRC_RECORD ?= build/signoff/shawville_cpe_g1200
 g1200-drc-seed%:
 	signoff run $(G1200_SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff/$(G1200_NAME)-drc-seed$*
