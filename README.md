@@ -1,7 +1,8 @@
 # Shawville-CPE
 
 Shawville-CPE is the PTRS phase-error estimator and derotator slice of an FR2
-uplink receiver, built as a hard macro on ASAP7 at 1.0625 GHz. It takes the
+uplink receiver, built as a hard macro on ASAP7 at 1.0625 GHz, with a second
+part, the 1.2 GHz grade, that takes the same slot at the top. It takes the
 MIMO equalizer's four-layer output for one 100 MHz component carrier (792
 subcarriers at 120 kHz), estimates the common phase error of every symbol from
 its PTRS elements on two PTRS ports, buffers up to five symbols in eight
@@ -18,9 +19,132 @@ wires, drawn by `make picture`; release 1.1 changes it only in the west strip
 and reroutes 33 nets (`doc/eco2.png`). `doc/floorplan.rst` also shows its
 placement by unit, and `runs/global-route.rst` its congestion map.
 
+## Two parts: release 1.2 and the 1.2 GHz grade
+
+This commit of main is release 1.3. It holds two parts of the block with the
+same function, ports, registers, modes, outline and pins:
+
+- release 1.2, the part of record, at 1.0625 GHz (`clk` at 941 ps), described
+  in its own section below;
+- the 1.2 GHz grade (`clk` at 833 ps, `axi_clk` at 1,666 ps), a new
+  implementation of release 1.2's function, laid out anew on release 1.0's
+  floorplan, with its own level and configuration
+  (`signoff/shawville_cpe_g1200.toml`, named `shawville_cpe_g1200`).
+
+The grade needed no RTL change of its own: it is release 1.2's patched RTL,
+synthesized for 833 ps. The trial at 833 ps met setup at placement in LVT and
+RVT cells, so the Vt stage put SLVT only where the global route's estimate was
+under 20 ps (253 cells, 0.35%). Its layout's constraints time `scan_en` at the
+shift period, and its ECO stage takes the tree stage's surplus hold buffers off
+the through-bus inputs. The record of the grade is `runs/g1200.rst`, its
+release note with what the top changes is in `doc/release.rst`, and its
+integration figures are in `doc/integration.rst`.
+
+<img src="doc/g1200.png" width="420" alt="The grade's layout: the same eight SRAMs, strips and channels as release 1.0, placed anew, with both through-bus stages in their bands">
+
+The grade's layout and figures come from commit `ef9c043`, and its sign-off
+from commit `a7fa77d`, which changed only the make rule of that sign-off and
+documents. `make signoff-g1200 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`, run
+once from a clean checkout of `a7fa77d` with `build/` empty, rebuilt releases
+1.0, 1.1 and 1.2 to DEFs with the SHA-256 of the signed-off ones
+(`7e4369e2...`, `85658ceff728...` and `ffb5674db2ee...`), built the grade's
+synthesis, floorplan, placement, clock trees, routing, ECO stage and GDS,
+which gave the DEF of the recorded run byte for byte (`9910f024de2d...`), and
+gave **SIGNOFF PASS** for `shawville_cpe_g1200` under the release bars (30
+checks passed, 4 not applicable, the record check holding the run to the
+recorded row), with all eight of the project's own checks passing on the
+grade's layout, in 40 minutes. A first clean run, of `ef9c043`, failed only
+the frozen check, whose start, release 1.2's DEF, that commit's sign-off rule
+did not build (`runs/g1200.rst`). In a clean checkout of `ef9c043`, `make
+signoff-eco2 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4` rebuilt releases 1.0 to
+1.2 to their signed-off DEFs and gave SIGNOFF PASS for release 1.2 again (30
+passed, 4 not applicable), with its own checks passing, in 59 minutes; the
+commits after it change only the grade's make rules, a picture script and
+documents. In the same checkout `make signoff-eco1 SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=4` and `make signoff SIGNOFF_FLAGS=--release` then gave SIGNOFF
+PASS for release 1.1 (30 passed, 4 not applicable) and release 1.0 (29
+passed, 5 not applicable) again, each with its own checks passing, in 49 and
+48 minutes. In the clean checkout of `a7fa77d`, the README's commands `make
+handoff-g1200`, `make check-views-g1200`, `make handoff-eco2`, `make
+compare-lef-g1200` and `make equivalence-g1200` then passed as written.
+
+| target | specification | grade (833 ps) | release 1.2 (941 ps) | source |
+|---|---|---|---|---|
+| setup | the period at SS, 30 ps uncertainty, 5% OCV | +20.4 ps (func, SS) | +31.1 ps | sign-off |
+| hold | 10 ps uncertainty, at SS and FF; at least +10 ps at FF for the top | +35.9 ps at SS, +12.4 ps at FF, both modes | +25.6, +12.7 ps | sign-off |
+| accumulator loop, on its own, no path exception | one cycle | setup +53.9 ps at SS, hold +15.2 ps at FF | +44.3, +14.2 ps | `acc_loop_slack` |
+| port paths | the locked budgets in ps | worst `thru_in_` +36.1 ps, `dr_ready` +29.4 ps, `eq_` +59.3 ps at SS | +117.2, +64.7, +119.7 ps | `make final-timing-g1200` |
+| SRAM clock lead (DR-10) | at least 45 ps at FF over each SRAM's own launching flip-flops | 56.3 ps or more; 57.9 to 74.0 ps at FF, 95.0 to 117.8 ps at SS | 45.7 ps or more | `make final-timing-g1200` |
+| read-register hold (ER-9) | at least +15 ps at SS and FF | +41.9 ps at SS, +95.5 ps at FF | +25.6 ps at SS | `make final-timing-g1200` |
+| SRAM inputs | no hold buffer on the 2,128 inputs | none buffered, hold +21.3 ps at FF | +34.5 ps | `make final-timing-g1200` |
+| port-register skew | within 30 ps of the mean | 20.0 ps at SS, 10.7 ps at FF (`clk`); 2.3 and 3.0 ps (`axi_clk`) | 18.3 ps at SS, 13.8 ps at FF | `port_skew` |
+| clock-pin slew | under 60 ps at SS on both trees | 51.4 ps, worst of 15,453 pins of both trees | 55.6 ps | `clock_slew` |
+| SLVT share | at most 32% of cells | 0.35% (253 of 71,543) | 0% | `slvt_share` |
+| starting utilization | 52% within one point in the fixed core | 52.48% (8,704.5 um2 of cells) | 52.14% | `floorplan` |
+| outline, pins | release 1.2's | the same; the LEF's pins and outline match | | sign-off `frozen`, `make compare-lef-g1200` |
+| IR drop | at most 3% per rail | 1.34% VDD | 1.11% | sign-off |
+| DRC, LVS, routing | clean | pass, stock-rule markers only in the 343 of 625 windows read over nine draws; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-g1200` |
+| through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; every word of every bench run on the final netlist at 833 ps left 2 cycles later, unchanged | same | `through_bus` |
+| symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
+| power | no target for the grade | 70.58 mW on the workload | 65.39 mW | sign-off |
+| mean supply current | no limit | 100.8 mA | 93.4 mA | `make integration-figures-g1200` |
+| cells | about 50,000 (ceiling 100,000) | 50,709 synthesized (sign-off's count), 71,543 placed | 48,831, 63,370 | sign-off |
+| equivalence | routed netlist equal to the RTL it synthesizes | EQUIVALENT | EQUIVALENT | `make equivalence-g1200` |
+| hand-off views | built and held to the layout | pass, every arc within 1.17 ps at SS | one arc 5.52 ps apart | `make handoff-g1200 check-views-g1200` |
+
+The grade's figures come from the sign-off run with `--record` on the grade's
+layout (DEF SHA-256 `9910f024de2d...`), which the clean run rebuilt byte for
+byte, from the own checks of the clean run, and from the flow's final timing,
+integration figures and view check on that layout. The release 1.2 column
+repeats its section below, or comes from the same reports on release 1.2's
+layout.
+
+What is closed for the grade: the trial at 833 ps and its path classes, the
+Vt stage, the clock trees with the SRAM gates on their channel buffers, sign-off
+under the release bars from a clean checkout, every own check on its layout,
+the equivalence of its routed netlist, its hand-off views built and checked,
+the LEF against release 1.2's, and releases 1.0, 1.1 and 1.2 rebuilt to their
+signed-off DEFs.
+
+What is open for the grade, besides release 1.2's open items, which hold for
+it too:
+
+- Global routing leaves 11 gcell edges one track over their adjusted
+  capacity (release 1.0 left 7), which detailed routing clears.
+- Sign-off's DRC reads 125 of the 625 windows in each draw; nine draws on
+  the grade's layout read 343 of them, and 282 were read by no draw.
+- The view writer leaves out the full adder's output-to-output arc on the
+  worst path of a falling `dr_ready`. The grade's views pass their check on its
+  layout, but on an earlier layout of its ECO stage the same arc was 11.34 ps
+  apart at SS (`runs/g1200.rst`).
+- Sign-off's `rtl` check rests 364 of its 41,615 compare points, bits of the
+  multipliers, on 20,000 random cycles. The equivalence check proves the
+  routed netlist equal to the synthesized RTL.
+- The layout's multicycle on `scan_en` rests on the rule that `scan_en`
+  changes only at the shift period or with the clocks stopped. The scan
+  flush asserts the rule but never changes `scan_en` itself.
+- Setup at SS keeps +20.4 ps, less than release 1.2's +31.1 ps, and the
+  paths through the SRAMs, with each SRAM's lead, rest on the SRAM's
+  typical-only view.
+
+To build each part and release from a clean checkout:
+
+    make signoff-g1200 SIGNOFF_FLAGS=--release  # release 1.3, the 1.2 GHz grade
+    make signoff-eco2 SIGNOFF_FLAGS=--release   # release 1.2, the part of record
+    make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
+    make signoff SIGNOFF_FLAGS=--release        # release 1.0
+
+`make signoff-g1200` builds the grade's layout from the committed files, runs
+the sign-off of `signoff/shawville_cpe_g1200.toml` and every own check on the
+grade's layout (`make checks-g1200`), and fails if any of them fails. `make
+handoff-g1200` and `make check-views-g1200` then build and check the grade's
+views in `build/handoff-g1200/`, `make compare-lef-g1200` sets its LEF against
+release 1.2's (after `make handoff-eco2`), and `make equivalence-g1200` proves
+its routed netlist equal to the RTL it synthesizes.
+
 ## Release 1.2
 
-This commit of main is release 1.2. It gates the clock of each SRAM with its
+Release 1.2, the part of record at 1.0625 GHz, gates the clock of each SRAM with its
 own access, which takes the power on the workload from 86.35 to 65.39 mW.
 The function, ports, pins, outline, budgets, modes and registers are release
 1.1's. The change was made as a power ECO on release 1.1's routed database,
@@ -51,12 +175,6 @@ passing in 51 minutes. Release 1.0's command was still running when work
 stopped, so that repeat has no result. The record of the ECO is
 `runs/eco2.rst`, and the release note, with what changed for the top owner, is
 `doc/release.rst`.
-
-To build each release from a clean checkout:
-
-    make signoff-eco2 SIGNOFF_FLAGS=--release   # release 1.2
-    make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
-    make signoff SIGNOFF_FLAGS=--release        # release 1.0
 
 `make signoff-eco2` rebuilds releases 1.0 and 1.1, checks that both DEFs still
 have their signed-off SHA-256, runs the ECO stage, the sign-off of
@@ -286,12 +404,12 @@ release note, with the hand-off views and the known limits, is
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, units, floorplan, design review, verification, integration notes, release note, pictures |
-| `eco/` | releases 1.1 and 1.2: the RTL, model, case and bench patches, the design descriptions of the patched copies, and their make rules |
+| `eco/` | releases 1.1 and 1.2: the RTL, model, case and bench patches, the design descriptions of the patched copies (the grade's too), and their make rules |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | bit-exact reference model and its self-checks |
 | `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator, bad inputs of the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes and for the layout |
-| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, the ECO stages of releases 1.1 and 1.2, reports and pictures |
+| `constraints/` | SDC for the `func` and `shift` modes and for the layout; `constraints/g1200/` for the grade |
+| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, the ECO stages of releases 1.1 and 1.2, reports and pictures; `flow/g1200/` and `flow/g1200.mk` for the grade's flow variant, its Vt stage and its ECO stage |
 | `formal/` | the formal job on the phase unit's result queue, and the proof of release 1.2's SRAM clock gate |
 | `scripts/` | the project's own checks of targets that sign-off does not measure, and the power breakdown of a sign-off run |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
@@ -353,6 +471,19 @@ which of sign-off's draws read them (each draw made by `make
 eco2-drc-seedN`), `make drc-tiles-eco2` runs the flow's deck over the tiles
 of the windows that no draw reads,
 and `make eco2-fault-structure` shows the ECO stage's structure check failing.
-`make picture picture-placement picture-congestion picture-eco1 picture-eco2` draw the pictures in
+For the 1.2 GHz grade, `make g1200-test` runs the sign-off command's lock,
+design, bench, coverage and mutants on its copy at 833 ps (CI runs `make
+g1200-ci`: lock, design, bench, then the placement and `signoff run --early`
+on the placed DEF), `make g1200-synth`, `make g1200-place` and `make g1200`
+build its synthesis, placement and layout, `make place-timing-g1200` and
+`make final-timing-g1200` report its slack by path class and port group,
+placed and final, with the SRAM clock leads, `make checks-g1200` runs the own
+checks on it, `make g1200-check-faults` shows the checks that the grade added
+failing on bad inputs, `make integration-figures-g1200` measures its
+integration figures against release 1.2's, `make power-breakdown-g1200`
+breaks its sign-off power down, and `make drc-windows-g1200` lists the DRC
+windows that its sign-off draws read (each draw made by `make
+g1200-drc-seedN`, the record run's folder given by `G1200_DRC_RECORD=`).
+`make picture picture-placement picture-congestion picture-eco1 picture-eco2 picture-g1200` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
