@@ -15,6 +15,7 @@ include tools/checks.mk
 include eco/eco.mk
 include eco/eco2.mk
 include flow/g1200.mk
+include flow/tall.mk
 
 # reference model and its cases
 model-check:
