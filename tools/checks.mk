@@ -211,3 +211,18 @@ trial-global-route:
 .PHONY: check-views-faults
 check-views-faults:
 	@bash tests/run_check_faults.sh views
+
+# A known load, one capture edge with scan_en changed as the shift rule allows, and an unload. Only the grade runs
+# it, since only its layout times scan_en at the shift period.
+CHECK_SCAN_CAPTURE_BENCH ?= scripts/scan_capture_tb.sv scripts/scan_en_shift_rule.sv
+
+.PHONY: check-scan-capture
+check-scan-capture: $(CHECK_MODELS)
+	@rm -f $(CHECK_BUILD)/scan_capture/scan_capture_chains.svh
+	@$(call check_session,$(CHECK_BUILD)/scan_capture/chains.log, \
+	  CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_CHAINS=$(CHECK_BUILD)/scan_capture/scan_capture_chains.svh, \
+	  scripts/scan_capture_chains.tcl)
+	@$(CHECK_SIMULATOR) -nospecify +incdir+$(CHECK_BUILD)/scan_capture --top scan_capture_tb $(CHECK_SCAN_CAPTURE_BENCH) \
+	  $(CHECK_FINAL_NETLIST) -v $(CHECK_MODELS) -v $(CHECK_SRAM_MODEL) > $(CHECK_BUILD)/scan_capture/simulation.log 2>&1; \
+	  echo "session exit $$?" >> $(CHECK_BUILD)/scan_capture/simulation.log
+	@$(call check_verdict,scan_capture,$(CHECK_BUILD)/scan_capture/chains.log $(CHECK_BUILD)/scan_capture/simulation.log)
