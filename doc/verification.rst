@@ -235,5 +235,11 @@ rising ``clk`` edge may come less than 9,996 ps after a change of
 be unknown at an edge. ``make g1200-check-faults`` shows it failing on a
 stimulus that changes ``scan_en`` 1 ns before a shift edge. The flush bench of
 every release holds ``scan_en`` high from its start, so in the flush itself
-the assertion sees no change to judge, and the rule rests on the integration
-notes for the top's own scan control.
+the assertion sees no change to judge. The grade's scan capture
+(``check-scan-capture`` in ``make checks-g1200``) binds the same assertion into
+a simulation of the routed netlist without delays that shifts a pattern in,
+lowers ``scan_en`` for one capture as the rule allows and shifts out again,
+and compares the 1,044 captured bits that the netlist foretells. A copy at the
+functional periods fails on the assertion. The rule holds there at the
+``scan_en`` port only; the top's own scan control rests on the integration
+notes.

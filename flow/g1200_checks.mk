@@ -26,11 +26,13 @@ G1200_CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk CHECK_RESULTS=$(G
 	CHECK_BUS_BENCH=$(G1200_SOURCES)/tb/shawville_cpe_tb.sv "CHECK_BUS_BENCH_RUNS=$(BENCH_RUNS)" \
 	CHECK_BUS_BENCH_PERIOD=$(G1200_BENCH_PERIOD)
 
+# The grade adds the scan capture to the checks of releases 1.0 to 1.2, because its layout times scan_en at the
+# shift period.
 checks-g1200: g1200-sources $(G1200_LAYOUT_PREREQUISITES)
 	@mkdir -p $(G1200_CHECK_BUILD)/fourstate
 	@{ sed 's|^|$(G1200_SOURCES)/|' $(G1200_SOURCES)/rtl/files.f; ls $(G1200_SOURCES)/tb/models/*.sv; } \
 	  > $(G1200_CHECK_BUILD)/fourstate/files.f
-	$(G1200_CHECKS) -k checks CHECK_BUILD=$(G1200_CHECK_BUILD)
+	$(G1200_CHECKS) -k checks check-scan-capture CHECK_BUILD=$(G1200_CHECK_BUILD)
 
 # the routed netlist against the patched RTL as the grade synthesizes it, with the SLVT cells of the Vt stage
 G1200_CELL_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
@@ -121,10 +123,14 @@ integration-figures-g1200:
 
 # Bad inputs of what the grade added to the checks, each expected to fail with its own message: flow settings whose
 # include is missing or whose die differs from the design's, two through-bus output bits swapped in the final
-# netlist, a scan_en change 1 ns before a shift edge, and release 1.2's LEF with an outline, a pin and an
-# obstruction changed.
+# netlist, a scan_en change 1 ns before a shift edge, the scan capture with its clocks at 833 and 1,666 ps and with
+# scan_en held high inside the block, and release 1.2's LEF with an outline, a pin and an obstruction changed.
 G1200_FAULTS = $(G1200_CHECK_BUILD)/faults
 G1200_BAD_FLUSH_BENCH = tb/scan_flush_tb.sv scripts/scan_en_shift_rule.sv tests/cases/checks/scan_en_fast_change.sv
+G1200_AT_SPEED_CAPTURE_BENCH = scripts/scan_capture_tb.sv scripts/scan_en_shift_rule.sv \
+	tests/cases/checks/scan_en_at_speed_capture.sv
+G1200_STUCK_CAPTURE_BENCH = scripts/scan_capture_tb.sv scripts/scan_en_shift_rule.sv \
+	tests/cases/checks/scan_en_stuck_at_shift.sv
 
 # $(call g1200_fault,NAME,COMMAND,EXPECTED LINE)
 g1200_fault = $(2) > $(G1200_FAULTS)/$(1).out 2>&1; \
@@ -150,5 +156,9 @@ g1200-check-faults: g1200-sources
 	  CHECK_BUS_BENCH_NETLIST=$(G1200_FAULTS)/swapped_bits.v CHECK_BUS_BENCH_RUNS=test=map_change,through bus word lost or changed); \
 	$(call g1200_fault,scan_en_change,$(G1200_CHECKS) check-scan-flush CHECK_BUILD=$(G1200_FAULTS)/scan_en_change \
 	  "CHECK_SCAN_FLUSH_BENCH=$(G1200_BAD_FLUSH_BENCH)",1000 ps after scan_en changed); \
+	$(call g1200_fault,scan_en_at_speed,$(G1200_CHECKS) check-scan-capture CHECK_BUILD=$(G1200_FAULTS)/scan_en_at_speed \
+	  "CHECK_SCAN_CAPTURE_BENCH=$(G1200_AT_SPEED_CAPTURE_BENCH)",832 ps after scan_en changed); \
+	$(call g1200_fault,scan_en_stuck,$(G1200_CHECKS) check-scan-capture CHECK_BUILD=$(G1200_FAULTS)/scan_en_stuck \
+	  "CHECK_SCAN_CAPTURE_BENCH=$(G1200_STUCK_CAPTURE_BENCH)",reads after the capture exactly what a shift gives); \
 	$(call g1200_fault,damaged_lef,python3 scripts/compare_lef.py $(G1200_REFERENCE_LEF) $(G1200_FAULTS)/damaged.lef,fail: pin dr_valid: DIRECTION OUTPUT); \
 	exit $$failed

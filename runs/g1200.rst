@@ -590,6 +590,60 @@ with every own check passing, in 40 minutes::
   CHECK scan_flush PASS chains 16 chains of 448 to 831 flip-flops; simulation 16 chains shifted, 1536 bits compared
   CHECK fourstate PASS 12 controls known for 389 cycles from reset
 
+Scan capture
+------------
+
+The scan flush holds ``scan_en`` high from its start, so the assertion of the
+``scan_en`` rule that is bound into it never sees a change. The scan capture
+(target ``check-scan-capture``, which ``make checks-g1200`` runs) simulates the
+grade's routed netlist without delays, with the same assertion bound in. The
+16 chains are loaded with a pseudo-random pattern at the shift period of
+10 ns. ``scan_en`` falls 1 ps after a rising edge, the next edge captures, and
+``scan_en`` rises 1 ps after that edge. Each change therefore comes 9,999 ps
+before the next rising ``clk`` edge, against the rule's 9,996 ps. Both clocks
+rise at the capture. A second pattern then shifts the captured bits out.
+
+``scripts/scan_capture_chains.tcl`` traces the chains in the netlist and
+foretells the capture of each flip-flop whose clock passes no clock gate and
+whose D input is reached through buffers and inverters alone from a port, a
+tie cell or another chain flip-flop. On the grade these are 1,044 of the
+12,913 flip-flops: both through-bus stages, the two registered resets, and the
+two core status flip-flops that take the clear toggles from the AXI side. The
+check passes when:
+
+- each foretold bit leaves its chain with the foretold value,
+- each chain reads at least one bit after the capture that differs from what
+  a pure shift would give, which shows that the capture reached that chain,
+- the load and the second pattern pass through all chains unchanged, at least
+  16 bits a chain before and after the capture, and
+- the assertion counts two changes of ``scan_en`` and reports no error.
+
+On the layout of record (DEF SHA-256 ``9910f024de2d...``) ``make checks-g1200``
+passed all nine checks, the scan capture in about 2 seconds of simulation::
+
+  CHECK scan_capture PASS chains 16 chains of 448 to 831 flip-flops, capture foretold for 1044 (522 from ports, 522 from flip-flops, 0 from tie cells), not for 11615 behind gates and 254 behind logic; simulation capture at 10000 ps, scan_en changed twice, 1044 foretold bits compared, every chain reads 204 or more bits unlike a shift; 687 bits shifted before and 671 after
+  note: scan_en changed 2 times, the nearest rising clk edge after a change 9999 ps later
+
+Of the 1,044 foretold bits, 532 differ from a pure shift. ``make
+g1200-check-faults`` runs two bad copies of the bench, and both fail with
+their own messages. With the four cycles around the capture at 833 ps for
+``clk`` and 1,666 ps for ``axi_clk``
+(``tests/cases/checks/scan_en_at_speed_capture.sv``), the bench's comparisons
+still pass, but the assertion fails on both changes with
+``clk rose at 8471666 ps, 832 ps after scan_en changed, less than 9996 ps``
+and the same at 8472499 ps. With ``scan_en`` held high inside the block
+(``tests/cases/checks/scan_en_stuck_at_shift.sv``), the capture edge shifts,
+532 foretold bits come out wrong and no chain reads anything but a shift.
+
+The simulation has no delays. It shows neither the delay of the ``scan_en``
+tree nor a change that reaches a flip-flop late, and it holds the rule at the
+``scan_en`` port only, so that timing rests on the layout's multicycle and
+its hold repair. The values captured by the other 11,869 flip-flops are not
+checked, because they sit behind clock gates or logic and some take the
+SRAMs' unknown read data. Both clocks rise together at the capture, so the
+30 ps window of ``axi_clk`` is not simulated, and neither are stopped clocks
+nor more than one capture.
+
 
 DRC
 ---
@@ -651,7 +705,9 @@ What failed or went unchecked
   synthesized.
 - The scan flush's assertion of the ``scan_en`` rule sees no change of
   ``scan_en`` in the flush itself, which holds it high from the start. The
-  rule rests on the integration notes.
+  scan capture covers that, at the ``scan_en`` port only and without delays,
+  so the timing of the ``scan_en`` tree still rests on the layout's multicycle
+  and the integration notes.
 - The Vt stage's speed-up factors are rough, and its hold guard is read once a
   round, so a cell swapped later in the same round can wear hold down a little.
   Its leakage figures are at SS, sign-off's at the typical corner.

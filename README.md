@@ -122,7 +122,11 @@ it too:
   routed netlist equal to the synthesized RTL.
 - The layout's multicycle on `scan_en` rests on the rule that `scan_en`
   changes only at the shift period or with the clocks stopped. The scan
-  flush asserts the rule but never changes `scan_en` itself.
+  capture in `make checks-g1200` changes `scan_en` twice on the grade's
+  routed netlist, as the rule allows, with the rule's assertion bound in, and
+  checks the 1,044 captured bits that the netlist foretells; a copy at 833 ps
+  fails on the assertion. The simulation has no delays, so the rule is held
+  at the `scan_en` port only.
 - Setup at SS keeps +20.4 ps, less than release 1.2's +31.1 ps, and the
   paths through the SRAMs, with each SRAM's lead, rest on the SRAM's
   typical-only view.
