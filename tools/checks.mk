@@ -13,6 +13,8 @@ CHECK_BUS_NETLIST ?= build/synth/main/shawville_cpe.v
 CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 CHECK_FINAL_NETLIST ?= $(CHECK_RESULTS)/6_final.v
 CHECK_SLVT_DESIGN ?= $(CHECK_FINAL_DEF)
+# a database, where the dont_touch marks of the spare gates can be read, or a DEF
+CHECK_SPARES_DESIGN ?= $(CHECK_RESULTS)/6_final.odb
 CHECK_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 CHECK_FUNC_SDC ?= constraints/func.sdc
 CHECK_SHIFT_SDC ?= constraints/shift.sdc
@@ -39,7 +41,7 @@ check_session = mkdir -p $(dir $(1)); $(2) $(CHECK_SESSION) $(3) > $(1) 2>&1; ec
 check_verdict = $(CHECK_PYTHON) scripts/check_summary.py $(1) $(2)
 
 .PHONY: checks check-floorplan check-through-bus check-slvt-share check-port-skew \
-	check-acc-loop-slack check-clock-slew check-scan-flush check-fourstate check-fourstate-netlist check-faults
+	check-acc-loop-slack check-clock-slew check-scan-flush check-fourstate check-fourstate-netlist check-spares check-faults
 
 checks: check-floorplan check-through-bus check-slvt-share check-port-skew check-acc-loop-slack \
 	check-clock-slew check-scan-flush check-fourstate
@@ -77,6 +79,12 @@ check-slvt-share:
 	@$(call check_session,$(CHECK_BUILD)/slvt_share/check.log,CHECK_DESIGN=$(CHECK_SLVT_DESIGN), \
 	  scripts/check_slvt_share.tcl)
 	@$(call check_verdict,slvt_share,$(CHECK_BUILD)/slvt_share/check.log)
+
+# only a layout with spare groups has this check, so it stays out of checks
+check-spares:
+	@$(call check_session,$(CHECK_BUILD)/spares/check.log,CHECK_DESIGN=$(CHECK_SPARES_DESIGN), \
+	  scripts/check_spares.tcl)
+	@$(call check_verdict,spares,$(CHECK_BUILD)/spares/check.log)
 
 # timing checks take one corner a session, as sign-off does
 check-port-skew:
