@@ -66,6 +66,7 @@ proc def_utilization {path} {
   set units 1000.0
   set cell_area 0.0
   set macro_area 0.0
+  set spare_area 0.0
   set rows {}
   set in_components 0
   set channel [open $path]
@@ -97,7 +98,7 @@ proc def_utilization {path} {
       set in_components 1
     } elseif {[regexp {^\s*END\s+COMPONENTS} $line]} {
       set in_components 0
-    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst_name master_name]} {
       set master [$db findMaster $master_name]
       if {$master eq "NULL" || $master eq ""} {
         error "$path: unknown master $master_name"
@@ -107,6 +108,9 @@ proc def_utilization {path} {
         set macro_area [expr {$macro_area + $area}]
       } elseif {![master_physical $master]} {
         set cell_area [expr {$cell_area + $area}]
+        if {[spare_name $inst_name]} {
+          set spare_area [expr {$spare_area + $area}]
+        }
       }
     }
   }
@@ -123,7 +127,12 @@ proc def_utilization {path} {
     set y1 [expr {max($y1, $d)}]
   }
   set core_area [expr {($x1 - $x0) * ($y1 - $y0) / $units / $units}]
-  return [list $cell_area $macro_area $core_area]
+  return [list $cell_area $macro_area $core_area $spare_area]
+}
+
+# spare groups are named spare_gNN_<kind>_<k>, and their tie cell spare_gNN_tie
+proc spare_name {name} {
+  return [regexp {^spare_g\d+_} $name]
 }
 
 proc box_microns {box} {
@@ -175,11 +184,31 @@ check_main floorplan [check_arg PART] {
     }
   }
 
-  # utilization at floorplan
-  lassign [def_utilization $floorplan_def] cell_area macro_area core_area
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
-    $cell_area $macro_area $core_area $utilization]
+  # spare groups, which are added after global placement
+  set spare_area 0.0
+  set spare_cells 0
+  set spare_groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d+)_} [$inst getName] -> group] && ![master_physical [$inst getMaster]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double([[[ord::get_db] getTech] getDbUnitsPerMicron]) ** 2}]
+      incr spare_cells
+      dict incr spare_groups $group
+    }
+  }
+
+  # utilization at floorplan, with the spares of the placed design in place of any that the floorplan holds
+  lassign [def_utilization $floorplan_def] cell_area macro_area core_area floorplan_spare_area
+  if {$spare_cells == 0 && $floorplan_spare_area == 0} {
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+    puts [format "floorplan: standard cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+      $cell_area $macro_area $core_area $utilization]
+  } else {
+    set cell_area [expr {$cell_area - $floorplan_spare_area}]
+    set utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]
+    puts [format "floorplan: standard cells %.1f um2, spares %.1f um2 (%d cells in %d groups of the %s design), macros %.1f um2, core %.1f um2, utilization %.2f%%" \
+      $cell_area $spare_area $spare_cells [dict size $spare_groups] [check_arg PART placed] $macro_area $core_area $utilization]
+  }
   if {abs($utilization - $utilization_target) > $utilization_tolerance} {
     check_fail [format "utilization: %.2f%% at floorplan is outside %.1f%% +/- %.1f" $utilization $utilization_target $utilization_tolerance]
   }
@@ -249,6 +278,41 @@ check_main floorplan [check_arg PART] {
         if {abs($clock_y - $channel_y) >= abs($center_y - $channel_y)} {
           check_fail [format "sram: clk of %s is at y %.2f, on the side away from the mid-channel at %.2f" $name $clock_y $channel_y]
         }
+      }
+    }
+  }
+
+  # Strips, where the flow settings place the field from the core's south-west corner and the east and north strips
+  # take the rest. The macro placer snaps the field to its grid, so a row of difference is allowed.
+  set strip_tolerance 0.27
+  set strips_given [expr {[setting $settings TALL_WEST_STRIP] ne "" || [setting $settings TALL_SOUTH_STRIP] ne ""}]
+  if {$strips_given && [llength $srams] == 8} {
+    set field [box_microns [[lindex $srams 0] getBBox]]
+    foreach inst $srams {
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      lassign $field fx0 fy0 fx1 fy1
+      set field [list [expr {min($fx0, $x0)}] [expr {min($fy0, $y0)}] [expr {max($fx1, $x1)}] [expr {max($fy1, $y1)}]]
+    }
+    lassign $field fx0 fy0 fx1 fy1
+    set strips [list west [expr {$fx0 - $core_x0}] east [expr {$core_x1 - $fx1}] \
+      south [expr {$fy0 - $core_y0}] north [expr {$core_y1 - $fy1}]]
+    puts [format "sram field %.3f x %.3f um; strips west %.3f, east %.3f, south %.3f, north %.3f um" \
+      [expr {$fx1 - $fx0}] [expr {$fy1 - $fy0}] {*}[dict values $strips]]
+    foreach {side name} {west TALL_WEST_STRIP south TALL_SOUTH_STRIP} {
+      set expected [setting $settings $name]
+      if {$expected eq ""} {
+        continue
+      }
+      if {![string is double -strict $expected]} {
+        check_fail "strips: $name = '$expected' is not a number"
+      } elseif {abs([dict get $strips $side] - $expected) > $strip_tolerance} {
+        check_fail [format "strips: the %s strip is %.3f um, the flow settings give %s = %s" \
+          $side [dict get $strips $side] $name $expected]
+      }
+    }
+    foreach side {east north} {
+      if {[dict get $strips $side] <= 0} {
+        check_fail [format "strips: the field reaches past the core on the %s side (%.3f um)" $side [dict get $strips $side]]
       }
     }
   }
@@ -446,17 +510,28 @@ check_main floorplan [check_arg PART] {
     }
   }
   puts "scan chain lengths: $lengths"
+  set spare_flops 0
+  set spare_chained 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {[master_latch $master]} {
       check_fail "scan: [$inst getName] is a latch"
     } elseif {[master_flop $master]} {
+      if {[spare_name [$inst getName]]} {
+        incr spare_flops
+        if {[dict exists $chained [$inst getName]]} {
+          incr spare_chained
+        }
+      }
       if {![string match SDF* [$master getName]]} {
         check_fail "scan: [$inst getName] ([$master getName]) is not a scan flip-flop"
       } elseif {![dict exists $chained [$inst getName]]} {
         check_fail "scan: [$inst getName] is on no chain"
       }
     }
+  }
+  if {$spare_flops > 0} {
+    puts "scan: $spare_chained of $spare_flops spare flip-flops on chains"
   }
 
   check_end [format "utilization %.2f%%, aspect %.4f, %d SRAMs, %d chains of %s flip-flops" \

@@ -138,7 +138,99 @@ def obstruction_summary(shapes):
             for layer, entry in summary.items()}
 
 
-def compare(first, second, first_name, second_name):
+def size(macro, path):
+    fields = macro["statements"].get("SIZE", [])
+    if len(fields) != 3 or fields[1] != "BY":
+        raise LefError(f"{path}: the macro has no SIZE w BY h")
+    return number(fields[0], path), number(fields[2], path)
+
+
+def pin_box(pin):
+    points = []
+    for layer, kind, values in pin["shapes"]:
+        if kind in ("RECT", "POLYGON"):
+            points.extend(zip(values[0::2], values[1::2]))
+    if not points:
+        return None
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def signal_pin(pin):
+    return pin["statements"].get("USE", "SIGNAL") not in ("POWER", "GROUND")
+
+
+# edge of a signal pin and its position along that edge, counted from the south-west corner
+def pin_place(pin, outline):
+    box = pin_box(pin)
+    if box is None:
+        return None
+    width, height = outline
+    x0, y0, x1, y1 = box
+    distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+    edge = min(distances, key=distances.get)
+    along = (y0 + y1) / 2 if edge in ("west", "east") else (x0 + x1) / 2
+    return edge, along
+
+
+def bus(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+# Pin positions of two outlines, by edge and by bus, and the order of the pins along each edge, which must agree.
+def compare_places(first, second, first_name, second_name, common, failing):
+    places = []
+    for macro, path in ((first, first_name), (second, second_name)):
+        outline = size(macro, path)
+        place = {}
+        for name in common:
+            pin = macro["pins"][name]
+            if not signal_pin(pin):
+                continue
+            where = pin_place(pin, outline)
+            if where is None:
+                failing.append(f"pin {name}: no shape in {path}")
+            else:
+                place[name] = where
+        places.append(place)
+    first_place, second_place = places
+    names = sorted(set(first_place) & set(second_place))
+    for name in names:
+        if first_place[name][0] != second_place[name][0]:
+            failing.append(f"pin {name}: on the {first_place[name][0]} edge in {first_name}, "
+                           f"the {second_place[name][0]} edge in {second_name}")
+
+    rows = [("edge", "bus", "pins", "layers", f"first to last (um), {first_name}", f"{second_name}")]
+    for edge in ("west", "east", "south", "north"):
+        orders = []
+        for place in (first_place, second_place):
+            on_edge = [name for name in names if place[name][0] == edge]
+            orders.append(sorted(on_edge, key=lambda name: (place[name][1], name)))
+        if orders[0] != orders[1]:
+            if len(orders[0]) != len(orders[1]):
+                failing.append(f"order on the {edge} edge: {len(orders[0])} pins in {first_name}, "
+                               f"{len(orders[1])} in {second_name}")
+            else:
+                index = next(index for index, (a, b) in enumerate(zip(*orders)) if a != b)
+                failing.append(f"order on the {edge} edge: pin {index + 1} from the "
+                               f"{'south' if edge in ('west', 'east') else 'west'} end is {orders[0][index]} "
+                               f"in {first_name}, {orders[1][index]} in {second_name}")
+        groups = {}
+        for name in orders[0]:
+            groups.setdefault(bus(name), []).append(name)
+        for group, members in groups.items():
+            spans = []
+            for place in (first_place, second_place):
+                positions = [place[name][1] for name in members]
+                spans.append(f"{min(positions).normalize():f} to {max(positions).normalize():f}")
+            layers = sorted({shape[0] for name in members for shape in first["pins"][name]["shapes"]})
+            rows.append((edge, group, str(len(members)), " ".join(layers), spans[0], spans[1]))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    for row in rows:
+        print("position: " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+
+
+def compare(first, second, first_name, second_name, list_placement=False):
     failing = []
     listed = []
 
@@ -149,7 +241,7 @@ def compare(first, second, first_name, second_name):
             print(f"same: {keyword} {a}")
         else:
             line = f"{keyword}: {a} in {first_name}, {b} in {second_name}"
-            (failing if keyword in OUTLINE else listed).append(line)
+            (failing if keyword in OUTLINE and not list_placement else listed).append(line)
     for keyword in sorted(set(first["statements"]) | set(second["statements"])):
         if keyword in OUTLINE + LISTED:
             continue
@@ -164,6 +256,7 @@ def compare(first, second, first_name, second_name):
     for name in sorted(set(second_pins) - set(first_pins)):
         failing.append(f"pin {name}: only in {second_name}")
     common = sorted(set(first_pins) & set(second_pins))
+    moved = 0
     for name in common:
         a, b = first_pins[name], second_pins[name]
         for keyword in sorted(set(a["statements"]) | set(b["statements"])):
@@ -176,6 +269,9 @@ def compare(first, second, first_name, second_name):
         if layers_a != layers_b:
             failing.append(f"pin {name}: layers {' '.join(layers_a)} in {first_name}, {' '.join(layers_b)} in {second_name}")
         shapes_a, shapes_b = Counter(a["shapes"]), Counter(b["shapes"])
+        if list_placement:
+            moved += shapes_a != shapes_b
+            continue
         for shape in sorted(shapes_a - shapes_b, key=shape_text):
             failing.append(f"pin {name}: {shape_text(shape)} only in {first_name}")
         for shape in sorted(shapes_b - shapes_a, key=shape_text):
@@ -189,6 +285,10 @@ def compare(first, second, first_name, second_name):
     shape_count = sum(len(first_pins[name]["shapes"]) for name in common)
     print(f"pins: {len(first_pins)} in {first_name}, {len(second_pins)} in {second_name}, {len(common)} in both "
           f"with {shape_count} shapes in {first_name}")
+    if list_placement:
+        compare_places(first, second, first_name, second_name, common, failing)
+        if moved:
+            listed.append(f"pin shapes: {moved} of {len(common)} pins in both differ in place or size")
 
     # obstructions, layer by layer
     summary_a, summary_b = obstruction_summary(first["obs"]), obstruction_summary(second["obs"])
@@ -211,17 +311,21 @@ def main():
     parser.add_argument("first")
     parser.add_argument("second")
     parser.add_argument("--macro", default="")
+    parser.add_argument("--list-placement", action="store_true",
+                        help="list outline and pin-position differences; names, directions, layers, edges and the "
+                             "order of the pins along each edge must still agree")
     arguments = parser.parse_args()
     try:
         first = pick(read_macros(arguments.first), arguments.macro, arguments.first)
         second = pick(read_macros(arguments.second), arguments.macro, arguments.second)
+        failing, listed = compare(first, second, arguments.first, arguments.second, arguments.list_placement)
     except LefError as error:
         print(f"error: {error}")
         print("CHECK compare_lef FAIL check could not run")
         return 2
-    failing, listed = compare(first, second, arguments.first, arguments.second)
     verdict = "FAIL" if failing else "PASS"
-    print(f"CHECK compare_lef {verdict} {len(failing)} pin or outline differences, {len(listed)} other differences")
+    kind = "name, direction, layer, edge or order" if arguments.list_placement else "pin or outline"
+    print(f"CHECK compare_lef {verdict} {len(failing)} {kind} differences, {len(listed)} other differences")
     return 1 if failing else 0
 
 
