@@ -213,3 +213,11 @@ g1200-drc-seed%:
 drc-windows-g1200:
 	$${PYTHON_EXE:-python3} flow/drc_windows.py $(G1200_DRC_RECORD)/drc \
 		$(foreach seed,$(G1200_DRC_SEEDS),build/signoff/$(G1200_NAME)-drc-seed$(seed)/drc)
+
+# the grade must rebuild to its signed-off layout
+RELEASED_G1200_DEF_SHA256 = 9910f024de2dff1e0eb05b9a77be87316ce0abfb23c387943f8d57b6d716c51c
+.PHONY: released-layout-g1200
+released-layout-g1200: g1200
+	@echo "$(RELEASED_G1200_DEF_SHA256)  $(G1200_FINAL)/6_final.def" | sha256sum --check --quiet \
+		|| { echo "the rebuilt 1.2 GHz grade DEF is not the released one"; exit 1; }
+	@echo "1.2 GHz grade DEF rebuilt with SHA-256 $(RELEASED_G1200_DEF_SHA256)"

@@ -13,7 +13,7 @@ picture-congestion: doc/congestion.png
 
 # save_image needs the viewer, so each script runs inside it
 $(PICTURE_DIR)/%_gui.tcl:
-	mkdir -p $(PICTURE_DIR)
+	mkdir -p $(dir $@)
 	echo 'gui::show "source $(PROJECT_DIR)/flow/$*.tcl" false' > $@
 
 # floorplan of the layout of record

@@ -1,9 +1,9 @@
-# power breakdown of a sign-off run, for the run records of releases 1.1, 1.2 and 1.3
+# power breakdown of a sign-off run, for the run records of releases 1.1 to 1.4
 
 POWER_BUILD = build/power
 POWER_SCRIPT = scripts/power_breakdown.py
 
-.PHONY: power-breakdown-eco1 power-breakdown-eco2 power-breakdown-g1200 power-breakdown-fault
+.PHONY: power-breakdown-eco1 power-breakdown-eco2 power-breakdown-g1200 power-breakdown-tall power-breakdown-fault
 
 # POWER_RUN points at another run folder of the same release
 power-breakdown-eco1: POWER_RUN ?= build/signoff/shawville_cpe-eco1
@@ -12,8 +12,10 @@ power-breakdown-eco2: POWER_RUN ?= build/signoff/shawville_cpe-eco2
 power-breakdown-eco2: POWER_CONFIG = signoff/shawville_cpe-eco2.toml
 power-breakdown-g1200: POWER_RUN ?= build/signoff/shawville_cpe_g1200
 power-breakdown-g1200: POWER_CONFIG = signoff/shawville_cpe_g1200.toml
+power-breakdown-tall: POWER_RUN ?= build/signoff/shawville_cpe_tall
+power-breakdown-tall: POWER_CONFIG = signoff/shawville_cpe_tall.toml
 
-power-breakdown-eco1 power-breakdown-eco2 power-breakdown-g1200: power-breakdown-%:
+power-breakdown-eco1 power-breakdown-eco2 power-breakdown-g1200 power-breakdown-tall: power-breakdown-%:
 	mkdir -p $(POWER_BUILD)
 	rm -f $(POWER_BUILD)/$*.rst
 	python3 $(POWER_SCRIPT) $(POWER_RUN) --config $(POWER_CONFIG) > $(POWER_BUILD)/$*.rst.part \

@@ -21,7 +21,7 @@ export MACRO_PLACEMENT_TCL = $(WORK_HOME)/hooks/tall_macros.tcl
 
 # after global placement: spare groups, then the scan stitch; placement repair and the Vt stage after it
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/tall/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/g1200/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/tall/place_repair.tcl
 
 # clock trees with the SRAM clock gates on their channel buffers
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/g1200/cts_prepare.tcl
