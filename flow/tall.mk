@@ -80,7 +80,7 @@ TALL_STAGE_INPUTS = 2_1_floorplan:flow/config.mk,$(TALL_CONFIG),flow/scan_swap.t
 	3_3_place_gp:flow/bus_regions.tcl,flow/tall/global_place.tcl,flow/tall/spares.tcl,flow/scan_stitch.tcl,constraints/flow.sdc \
 	3_5_place_dp:flow/tall/place_repair.tcl,flow/g1200/vt_swap.tcl \
 	4_1_cts:flow/g1200/cts_prepare.tcl,flow/tall/cts_finish.tcl,flow/scan_reorder.tcl,flow/g1200/vt_swap.tcl,tools/tools.mk \
-	5_1_grt:flow/route_layers.tcl,flow/tall/grt_prepare.tcl,flow/bus_buffers.tcl,flow/g1200/grt_finish.tcl,flow/g1200/vt_swap.tcl \
+	5_1_grt:flow/route_layers.tcl,flow/tall/grt_prepare.tcl,flow/bus_buffers.tcl,flow/tall/grt_finish.tcl,flow/g1200/vt_swap.tcl \
 	6_1_fill:flow/final_rc.tcl
 TALL_STAGE_SETTINGS = DONT_USE=$(TALL_DONT_USE)
 
@@ -129,7 +129,10 @@ tall-route: tall-cts
 tall-final: tall-route
 	$(TALL_ORFS) finish
 
-# ECO stage on the routed database, for what the final extraction still finds; its result is the layout of record
+# ECO stage on the routed database, for what the final extraction still finds; its result is the layout of record.
+# It judges the functional mode as sign-off does, with scan_en held low. With scan_en free the timer read some ends
+# far better (a full adder's arc into the phase unit's first vector stage: +26.9 ps of hold at FF, against +10.5 ps
+# with scan_en low). Shift paths were repaired in the tree stage.
 TALL_FINAL = $(FLOW_DIR)/results/asap7/shawville_cpe/$(TALL_NAME)_eco
 TALL_FINAL_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(TALL_NAME)_eco
 TALL_FILL = $(G1200_FILL)
@@ -137,14 +140,14 @@ TALL_ECO_STAMP = $(FLOW_DIR)/$(TALL_NAME)_eco.inputs
 $(TALL_ECO_STAMP): FORCE
 	mkdir -p $(dir $@)
 	{ sha256sum $(TALL_RESULTS)/6_final.odb $(TALL_RESULTS)/6_final.spef flow/tall/eco.tcl flow/sram_pin_ends.tcl \
-		flow/route_layers.tcl constraints/flow.sdc; \
+		flow/route_layers.tcl constraints/func.sdc constraints/flow.sdc; \
 		echo 'FILL=$(TALL_FILL) $(TALL_STAGE_SETTINGS)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TALL_FINAL)/6_final.gds: $(TALL_ECO_STAMP)
 	rm -rf $(TALL_FINAL) $(FLOW_DIR)/logs/asap7/shawville_cpe/$(TALL_NAME)_eco $(TALL_FINAL_REPORTS)
 	mkdir -p $(TALL_FINAL) $(TALL_FINAL_REPORTS)
-	ECO_ODB=$(TALL_RESULTS)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(TALL_RESULTS)/6_final.spef \
+	ECO_ODB=$(TALL_RESULTS)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO_SPEF=$(TALL_RESULTS)/6_final.spef \
 		RESULTS_DIR=$(TALL_FINAL) REPORTS_DIR=$(TALL_FINAL_REPORTS) PROJECT_DIR=$(PROJECT_DIR) \
 		DONT_USE_CELLS="$(TALL_DONT_USE)" FILL_CELLS="$(TALL_FILL)" \
 		$(LAYOUT_SHELL) flow/tall/eco.tcl > $(TALL_FINAL)/eco.log 2>&1 || { tail -20 $(TALL_FINAL)/eco.log; exit 1; }
@@ -222,7 +225,8 @@ final-timing-tall:
 	done
 
 # hold buffers by the class of the end they feed, after the tree, the global route and the ECO stage, and in
-# release 1.3's tree and routed databases
+# release 1.3's tree and routed databases, then the SRAM inputs behind a hold buffer in the derivative and in
+# releases 1.3, 1.2 and 1.0
 .PHONY: hold-buffers-tall
 hold-buffers-tall:
 	mkdir -p $(TALL_FINAL_REPORTS)
@@ -230,6 +234,9 @@ hold-buffers-tall:
 		$(G1200_RESULTS)/4_cts.odb $(G1200_RESULTS)/6_final.odb $(G1200_FINAL)/6_final.odb; do \
 		echo "== $$odb"; REPORT_ODB=$$odb $(LAYOUT_SHELL) flow/report_hold_buffers.tcl 2>&1 | grep -v '^\[\|^$$'; \
 	done > $(TALL_FINAL_REPORTS)/hold_buffers.rpt
+	for odb in $(TALL_FINAL)/6_final.odb $(G1200_FINAL)/6_final.odb $(ECO2)/6_final.odb $(FINAL)/6_final.odb; do \
+		echo "== $$odb"; REPORT_ODB=$$odb $(LAYOUT_SHELL) flow/tall/report_sram_inputs.tcl 2>&1 | grep -v '^\[\|^$$'; \
+	done >> $(TALL_FINAL_REPORTS)/hold_buffers.rpt
 	cat $(TALL_FINAL_REPORTS)/hold_buffers.rpt
 
 # the through-bus inputs' hold at FF as the tree stage, the global route and the extraction read it, in release 1.3

@@ -29,4 +29,4 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/tall/cts_finish.tcl
 
 # global route: setup repair only, release 1.0's through-bus buffers, then the Vt stage
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/tall/grt_prepare.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/g1200/grt_finish.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/tall/grt_finish.tcl

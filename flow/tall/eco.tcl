@@ -19,9 +19,10 @@ source $::env(PROJECT_DIR)/flow/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ECO_SPEF)
 
-# Hold is repaired here to 12 ps, because flat timing of the block inside its top reads hold some 4 to 6 ps worse
-# than the block alone, and sign-off's extraction read up to 1 ps below this one.
-set hold_target 12.0
+# Hold is repaired here to 14 ps. Flat timing of the block inside its top reads hold some 4 to 6 ps worse than the
+# block alone, and on the derivative's first layout sign-off read +10.6 ps at FF where this stage, aiming at 12 ps,
+# had left none below, which kept only 0.6 ps above the top's +10 ps.
+set hold_target 14.0
 
 # Ends that miss hold, by name. Sign-off's timer gives an output port no reconvergence credit between its reference
 # register and the launching register, which the flow's timer gives (75 ps on the AXI read data, over the 60 ps
@@ -72,15 +73,53 @@ if {$setup_count || $hold_count} {
     global_route -start_incremental
 
     # A general hold repair padded thousands of ends that met. Each end that misses gets one buffer in front of
-    # its pin instead, and the rounds go on while any misses.
+    # its pin instead, and the rounds go on while any misses. A buffer costs up to 28 ps at SS: on the first try at
+    # 14 ps, an adder end of the estimator fell from about 36 to 7.7 ps of setup. Where the end's setup slack can't
+    # pay for it, the buffer goes in front of the nearest input on the short path that the long paths don't cross,
+    # and without one the end keeps its hold while that is 10 ps or more.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set setup_reserve 45.0
+    set hold_floor 10.0
     set added 0
+    set kept {}
+    set branched 0
     for {set round 0} {$round < 8} {incr round} {
         set ends [hold_ends]
+        foreach name [dict keys $kept] { dict unset ends $name }
         if {![dict size $ends]} break
         foreach name [dict keys $ends] {
             set port [get_ports -quiet $name]
+            if {![llength $port]} {
+                set setup [lindex [find_timing_paths -to [get_pins $name] -path_delay max -scene slow] 0]
+                if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < $setup_reserve} {
+                    set hold [lindex [find_timing_paths -to [get_pins $name] -path_delay min -scene fast] 0]
+                    set branch ""
+                    foreach point [lreverse [lrange [get_property $hold points] 0 end-1]] {
+                        set pin [get_property $point pin]
+                        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+                        if {[get_property [get_cells -of_objects $pin] is_sequential]} break
+                        set through [lindex [find_timing_paths -through $pin -path_delay max -scene slow] 0]
+                        if {$through eq "" || [sta::time_sta_ui [$through slack]] >= $setup_reserve} {
+                            set branch $pin
+                            break
+                        }
+                    }
+                    if {$branch ne ""} {
+                        set inst [$block findInst [get_full_name [get_cells -of_objects $branch]]]
+                        set location [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]
+                        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $branch -location $location \
+                            -buffer_name eco_hold -net_name eco_hold
+                        incr added
+                        incr branched
+                        continue
+                    }
+                    if {[dict get $ends $name] >= $hold_floor} {
+                        dict set kept $name [dict get $ends $name]
+                        continue
+                    }
+                }
+            }
             if {[llength $port]} {
                 set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
                 set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -96,7 +135,8 @@ if {$setup_count || $hold_count} {
             incr added
         }
     }
-    puts "eco: $added hold buffers"
+    puts "eco: $added hold buffers, $branched of them on a short path's branch"
+    dict for {name slack} $kept { puts [format "eco: kept without a buffer for its setup: %s, hold %.1f ps" $name $slack] }
     if {$setup_count} { repair_timing -setup -verbose }
     detailed_placement
     set after [net_signatures]
