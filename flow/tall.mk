@@ -132,7 +132,10 @@ tall-final: tall-route
 # ECO stage on the routed database, for what the final extraction still finds; its result is the layout of record.
 # It judges the functional mode as sign-off does, with scan_en held low. With scan_en free the timer read some ends
 # far better (a full adder's arc into the phase unit's first vector stage: +26.9 ps of hold at FF, against +10.5 ps
-# with scan_en low). Shift paths were repaired in the tree stage.
+# with scan_en low). Shift paths were repaired in the tree stage. A second round then judges the paths from
+# scan_en, which only the layout's constraints time, on the extracted result of the first: after the first round
+# alone they kept +4.8 ps of hold at FF, against release 1.0's +32.3 ps, on which the top may change scan_en
+# within its budget at the functional clock.
 TALL_FINAL = $(FLOW_DIR)/results/asap7/shawville_cpe/$(TALL_NAME)_eco
 TALL_FINAL_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(TALL_NAME)_eco
 TALL_FILL = $(G1200_FILL)
@@ -152,6 +155,12 @@ $(TALL_FINAL)/6_final.gds: $(TALL_ECO_STAMP)
 		DONT_USE_CELLS="$(TALL_DONT_USE)" FILL_CELLS="$(TALL_FILL)" \
 		$(LAYOUT_SHELL) flow/tall/eco.tcl > $(TALL_FINAL)/eco.log 2>&1 || { tail -20 $(TALL_FINAL)/eco.log; exit 1; }
 	grep '^eco' $(TALL_FINAL)/eco.log
+	$(TALL_ORFS) FLOW_VARIANT=$(TALL_NAME)_eco do-6_report do-gds
+	ECO_ODB=$(TALL_FINAL)/6_final.odb ECO_SDC=$(PROJECT_DIR)/constraints/flow.sdc ECO_SPEF=$(TALL_FINAL)/6_final.spef \
+		ECO_FROM=scan_en RESULTS_DIR=$(TALL_FINAL) REPORTS_DIR=$(TALL_FINAL_REPORTS) PROJECT_DIR=$(PROJECT_DIR) \
+		DONT_USE_CELLS="$(TALL_DONT_USE)" FILL_CELLS="$(TALL_FILL)" \
+		$(LAYOUT_SHELL) flow/tall/eco.tcl > $(TALL_FINAL)/eco_scan_en.log 2>&1 || { tail -20 $(TALL_FINAL)/eco_scan_en.log; exit 1; }
+	grep '^eco' $(TALL_FINAL)/eco_scan_en.log
 	$(TALL_ORFS) FLOW_VARIANT=$(TALL_NAME)_eco do-6_report do-gds
 	cp $(TALL_FINAL)/6_1_fill.sdc $(TALL_FINAL)/6_final.sdc
 	cp $(TALL_RESULTS)/2_floorplan.def $(TALL_RESULTS)/3_place.def $(TALL_RESULTS)/scan_order.txt $(TALL_FINAL)/
@@ -281,3 +290,14 @@ doc/tall-spares.png: $(TALL_FINAL)/6_final.def flow/tall/spares_image.tcl $(PICT
 pin-groups-tall:
 	python3 scripts/pin_groups.py $(TALL_FINAL)/6_final.def
 	python3 scripts/pin_groups.py $(ECO2)/6_final.def
+
+# scan_en on clk with its 380 ps budget, placed and final, at SS and FF (ER-17)
+.PHONY: scan-en-timing-tall
+scan-en-timing-tall:
+	mkdir -p $(TALL_FINAL_REPORTS)
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_RESULTS)/3_place.odb REPORT_SDC=constraints/flow.sdc \
+			$(LAYOUT_SHELL) flow/tall/report_scan_en.tcl 2>&1 | grep '^scan_en\|rror' | sed 's/^/placed /'; \
+		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_FINAL)/6_final.spef \
+			REPORT_SDC=constraints/flow.sdc $(LAYOUT_SHELL) flow/tall/report_scan_en.tcl 2>&1 | grep '^scan_en\|rror' | sed 's/^/final /'; \
+	done | tee $(TALL_FINAL_REPORTS)/scan_en.rpt

@@ -29,6 +29,13 @@ set hold_target 14.0
 # window of the axi_clk source latency), so output ports are judged with that credit off.
 proc hold_ends {} {
     set ends {}
+    if {[info exists ::env(ECO_FROM)]} {
+        foreach path [find_timing_paths -from [get_ports $::env(ECO_FROM)] -path_delay min -group_path_count 100000 \
+            -slack_max $::hold_target] {
+            dict set ends [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+        }
+        return $ends
+    }
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $::hold_target] {
         dict set ends [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
     }
