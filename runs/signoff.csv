@@ -67,15 +67,15 @@ shawville_cpe_tall,bench_full_rate_end_ns,20934
 shawville_cpe_tall,bench_ptrs_latency_cycles,32
 shawville_cpe_tall,bench_symbol_cycles,792
 shawville_cpe_tall,bench_through_cycles,2
-shawville_cpe_tall,cell_area_um2,10297.9
+shawville_cpe_tall,cell_area_um2,10304.7
 shawville_cpe_tall,core_area_um2,59154
 shawville_cpe_tall,die_area_um2,60215.9
 shawville_cpe_tall,excepted_endpoints,0
 shawville_cpe_tall,exceptions,2
 shawville_cpe_tall,hold_slack_ns,0.011657
 shawville_cpe_tall,period_ns,0.941
-shawville_cpe_tall,power_mw,67.6192
-shawville_cpe_tall,setup_slack_ns,0.037712
+shawville_cpe_tall,power_mw,67.6196
+shawville_cpe_tall,setup_slack_ns,0.03771
 shawville_cpe_tall,synth_cells,48831
 shawville_cpe_tall,timed_endpoints,57902
-shawville_cpe_tall,wire_length_um,712591
+shawville_cpe_tall,wire_length_um,712676
