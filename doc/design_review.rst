@@ -355,3 +355,79 @@ plan, and one (ER-14) was found not to hold.
        SRAMs take 1.03 of the 1.06 mW, and SLVT on 28% of the cells would add
        about 0.2 mW.
      - the grade's power table with its leakage in the integration notes
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4, the tall derivative with spare cells, was reviewed
+against the requirements, the whole plan and the records of the released
+layouts. The outline, the utilization, the strip widths, the pin counts per
+edge, the west strip's area and the new distances of the through bus and the
+clock were found sound. Four findings were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - ER-15
+     - The spares go in after global placement, so they are in the placed
+       database that CI's constraint check reads with the layout's,
+       functional and shift constraints. A spare flip-flop whose clock pin is
+       held by a tie cell is an unclocked register, and 100 to 150 of them
+       would fail every landing.
+     - high
+     - The spare flip-flops' clock pins join ``clk`` before the tree is built,
+       so that they are ordinary sinks. ``D`` stays tied.
+     - CI's constraint check on the derivative's placed database with the 74
+       groups in (``make tall-place-checks``): clean with all three
+       constraint files; the spare check finds every spare flip-flop clocked
+       from ``clk`` without a gate, and fails on a copy with one clocked from
+       its tie cell (``make tall-check-faults``)
+   * - ER-16
+     - The kit's only flip-flop with a reset pin has asynchronous set and
+       reset and no scan pins. The flow bars it and the scan stitch cannot
+       take it, so a fix that used it would leave a register outside the 16
+       chains and a reset path that no constraint covers.
+     - medium
+     - The spare flip-flops are the design's scan flip-flop (``SDFHx1``),
+       clocked as in ER-15, with any reset made from the spare gates, and the
+       stitch takes them into the chains.
+     - the floorplan check (148 of 148 spare flip-flops on chains, 16 chains
+       of 840 to 841 ``clk`` and 448 ``axi_clk`` flip-flops) and the scan
+       flush through all 16 chains of the final netlist (``make
+       checks-tall``)
+   * - ER-17
+     - Release 1.2's layout times ``scan_en`` on ``clk`` with its 380 ps
+       budget, and its integration notes let the top change ``scan_en`` at
+       speed within it. Release 1.3's multicycle of 12 cycles, carried over,
+       sizes the ``scan_en`` tree for 9,996 ps, so a top that drops
+       ``scan_en`` one cycle before capture would see the derivative shift on
+       that edge.
+     - medium
+     - The derivative keeps release 1.0's treatment of ``scan_en`` in its
+       layout constraints, so its contract with the top is release 1.2's.
+     - the placed and final timing of the ``scan_en`` paths on ``clk`` in
+       Shawville-CPE run records, release 1.4 (``make place-timing-tall``
+       and ``make scan-en-timing-tall``: placed +87.8 ps, the SRAM clock
+       gates' test enables +129.1 ps; final +50.6 ps of setup at SS at an
+       SRAM clock gate's test enable and +18.7 ps of hold at FF, after the
+       ECO stage's second round on the ``scan_en`` paths), and the
+       integration notes' ``scan_en`` rule for the derivative
+   * - ER-18
+     - The plan keeps release 1.2's port names and the order of the pins
+       along each edge but had no ``[frozen]`` table. A pin script rewritten
+       for the 274 um west edge that renamed or reordered a port would pass
+       every check, since CI's floorplan check holds pin sides, not order.
+     - low
+     - The derivative's ``[frozen]`` table starts from release 1.2's final DEF
+       and keeps ports and pin order, and its sign-off rule rebuilds release
+       1.2 first.
+     - sign-off's ``frozen`` check on the derivative (ports and pin order, 0
+       changes each, run ``shawville_cpe_tall``); the LEF comparison with
+       release 1.2, which fails on two west pins swapped (``make
+       tall-check-faults``)

@@ -319,7 +319,10 @@ west channel from ``clknet_3_2__f_clk``, the east one from
 ``clknet_3_3__f_clk`` (Shawville-CPE run records, release 1.3).
 
 The lead covers the SRAMs' 50 ps hold with the uncertainty and the derates, so
-that no hold buffer is needed on the 2,128 SRAM inputs. It also gives the read
+that no hold buffer is needed on the 2,128 SRAM inputs. In releases 1.0 to
+1.3 the tree stage's repair still put hold buffers on registers ahead of the
+inverters in front of some inputs (259 in releases 1.0 to 1.2, 12 in release
+1.3), which the count of buffers in series did not see. It also gives the read
 data as much time again. Setup and hold are then repaired at SS and FF with a
 hold margin of 15 ps. Flat timing of the block inside its top reads hold some
 4 to 6 ps worse than the block alone, so the block is closed with at least
@@ -418,3 +421,223 @@ Each timing model is written in a session of its own with only its corner
 loaded. The constraints for the models leave out ``set_driving_cell``,
 because the driver's delay would otherwise be counted into every arc.
 
+
+Tall derivative
+---------------
+
+The tall derivative of release 1.4 puts release 1.2's netlist into a slot
+1.25 times as tall as it is wide. The SRAM field of release 1.0 is kept as it
+stands, the strips around it take a new shape, and spare groups are placed
+over the strips and channels for a later fix in metal. Its settings are
+``flow/tall/config.mk``, which includes release 1.0's, and its layout of
+record is the run ``tall_eco`` (Shawville-CPE run records, release 1.4).
+
+Outline
+~~~~~~~
+
+The core keeps release 1.0's area of 59,167 um2 at a height over width of
+1.25. That asks for a width of about 217.56 um, which is 4,029 sites of
+0.054 um (217.566 um). A height of 1.25 times that width is 271.96 um, so the
+core takes 1,007 rows of 0.27 um (271.890 um), the most that stay within 1.25.
+A 1,008th row would give 1.2509. The die adds four rows (1.08 um) around the
+core, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - core, 4,029 sites by 1,007 rows
+     - 217.566 x 271.890 um, 59,154.0 um2
+   * - die
+     - 219.726 x 274.050 um
+   * - height over width, core and die
+     - 1.2497 and 1.2472
+   * - standard cells after the scan swap
+     - 8,512.7 um2
+   * - spare groups, 74 of 14 cells (1,036 cells)
+     - 143.5 um2
+   * - SRAMs
+     - 22,344.0 um2
+   * - starting utilization without and with the spares
+     - 52.16% and 52.41%
+
+The netlist is release 1.2's synthesis, so the cell area is the one that the
+released outline was sized for. The spares add 0.24 points, and the start
+stays within the floorplan check's one point of 52%.
+
+Strips
+~~~~~~
+
+The SRAMs' pins cannot be turned by 90 degrees, so the field keeps release
+1.0's two rows of four, its orientations and channels, and its size of 173.0 by
+178.0 um. In the narrower core it leaves 44.566 um of width for the west and
+east strips together, and 93.890 um of height for the south and north strips.
+
+* The derotator lanes, the output queue and the ``dr_`` port registers fill
+  release 1.0's east strip of 30.0 um, so the east strip keeps about that
+  width.
+* The west strip takes the rest of the width, 44.566 less 30.0 um, rounded to
+  14.6 um, which leaves the east strip 29.966 um. It holds the logic that must
+  lie by the west pins: the ``eq_`` input registers, the extractor's head and
+  the scan chain ends.
+* The south strip needs room only for the first through-bus stage in its 4 um
+  band under the pins and for repeaters, so it is cut to 20.0 um.
+* The north strip takes the rest of the height, 73.89 um. The plan put the
+  estimator at its west end, the phase unit east of it, the AXI registers and
+  the second through-bus stage in its band along the north edge.
+
+Two settings place the field from the core's south-west corner,
+``TALL_WEST_STRIP`` (14.6 um) and ``TALL_SOUTH_STRIP`` (20.0 um), and the east
+and north strips take what is left. The field's south-west corner lies at
+x 15.680 and y 21.080 um of the die. The macro placer puts the bottom row
+0.04 um higher, at y 21.120 um, on its grid, and the top row at y 115.080 um,
+so the south strip is 20.04 um and the mid-channel 9.96 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - size
+     - contents on the placed design
+   * - west
+     - 14.600 um
+     - ``eq_`` input registers and the extractor's head by their pins, the
+       estimator with both accumulators between y 90 and 152 um, scan chain
+       ends
+   * - east
+     - 29.966 um
+     - derotator lanes, output queue, ``dr_`` port registers
+   * - south
+     - 20.040 um
+     - first through-bus stage in its band, repeaters
+   * - north
+     - 73.890 um
+     - AXI registers, core status and the extractor's tail in the north-west
+       corner by the ``s_axi_`` pins, the phase unit over the west half, the
+       derotator's first stages at the east end, the second through-bus stage
+       in its band
+   * - A-B and C-D channels
+     - 20.0 um
+     - write-data and read registers of their SRAMs, first stage of the read
+       multiplexer
+   * - mid-channel
+     - 9.96 um
+     - clock, enable and address pins of all eight SRAMs, repeaters
+
+The placer put the estimator into the west strip, not into the north strip as
+planned: its 112 accumulator flip-flops lie between x 1.2 and 11.9 um and
+y 134 and 153 um, beside the north end of the ``eq_`` pins (up to y 150.4 um)
+and the clock pins. The west strip still had room and routes (on the placed
+design its cells cover about a third of its area, and no gcell of it is over
+capacity at global route), and the accumulator loop kept +76.4 ps of setup at
+SS with 9.7 ps of wire. The plan's fallback, which moves the field east, was
+therefore not needed.
+
+.. image:: tall-placement.png
+
+The placement picture colours each cell by unit as in release 1.0 (13,090
+cells named after synthesis, 43,225 assigned by their nets in 7 waves, 44
+unassigned). It is drawn by ``make picture-tall-placement``.
+
+Pins and grid
+~~~~~~~~~~~~~
+
+Pins keep release 1.2's sides and order, and ``flow/pins.tcl`` spreads them by
+the same rules over the new edges: the west pins from 4 um above the die's
+south edge to 4 um below its north edge with the scan pairs among them, the
+``dr_`` pins over the height of the field, and the through-bus pins at 0.336 um
+centred on the field, each ``thru_out`` pin at the x of its ``thru_in`` pin.
+The positions are tabled in Shawville-CPE integration notes, Release 1.4.
+``flow/pdn.tcl`` builds release 1.0's grid from the new outline, with 11
+``VDD`` and 11 ``VSS`` straps on M9 at 20 um.
+
+Clock
+~~~~~
+
+The tree stage is release 1.3's, with each SRAM's gate beside the BUFx12f that
+drives the SRAM's clock pin and the four gates of a channel on one channel
+buffer. The tap rule also asks for 20 ps of hold at FF on the SRAM inputs,
+because the least lead alone left some of them under the repair's margin. The
+west channel buffer is tapped from ``clknet_3_5__f_clk`` and the east one from
+``clknet_2_3_0_clk``. The ``clk`` pin lies at y 152.316 um on the west edge.
+The north-east corner is 251 um from it in a straight line, against 269 um in
+release 1.0, and the port registers on all four edges arrive within 13.8 ps of
+their clock's mean at SS (``port_skew`` check).
+
+Spare groups
+~~~~~~~~~~~~
+
+Each of the 74 groups holds 14 LVT cells, 143.5 um2 in all. The mix is what a
+late fix in this design most often needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use in a fix
+   * - 2 ``NAND2x2``, 2 ``NOR2x1``, 2 ``INVx2``
+     - gating or inverting a control
+   * - ``AOI21x1``, ``OAI21x1``
+     - a gate with a qualifier, or the reset term of a register
+   * - ``XOR2x2``
+     - a parity or compare bit
+   * - 2 ``SDFHx1``
+     - a register, with its reset made in logic as in the design's other
+       registers
+   * - ``BUFx4f``, ``BUFx2``
+     - a buffer for a long net, or for a short path that misses hold
+   * - ``TIELOx1``
+     - holds every input of the group low
+
+The flip-flops are ``SDFHx1``, the scan flip-flop that the registers of the
+design use, since the scan stitch takes no other cell and the kit's only
+flip-flop with a reset pin has no scan pins (design review ER-16). Their ``D``
+is tied, ``SE`` is on ``scan_en`` and ``CLK`` joins ``clk`` before the tree is
+built, so that they are ordinary sinks of the ungated tree (ER-15). The stitch
+takes them into chains 0 to 14 like every other flip-flop. The gates and the
+tie cells are dont_touch, the flip-flops are not, because the tree builder
+stops at a dont_touch flip-flop. Every output is open.
+
+The groups are placed after global placement, ahead of the scan stitch, and
+detailed placement legalizes them with the rest. Each region is cut into the
+fewest cells of at most ``TALL_SPARE_PITCH`` (28 um) a side, and a group
+stands in two rows at each cell's centre. The corner of such a cell lies
+19.8 um from its centre, within the spare check's 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - grid
+     - groups
+   * - south strip
+     - 8 x 1
+     - ``spare_g00`` to ``g07``
+   * - north strip
+     - 8 x 3
+     - ``g08`` to ``g31``
+   * - west strip
+     - 1 x 7
+     - ``g32`` to ``g38``
+   * - east strip
+     - 2 x 7
+     - ``g39`` to ``g52``
+   * - A-B channel
+     - 1 x 7
+     - ``g53`` to ``g59``
+   * - C-D channel
+     - 1 x 7
+     - ``g60`` to ``g66``
+   * - mid-channel over column A, over B and C, over D
+     - 2, 3 and 2 x 1
+     - ``g67`` to ``g68``, ``g69`` to ``g71``, ``g72`` to ``g73``
+
+On the layout of record the farthest of the 66,766 logic cells from its
+nearest group is an input buffer at x 1.32 and y 226.40 um, 19.58 um from
+``spare_g09`` (``make checks-tall``).
+
+.. image:: tall-spares.png
+
+The map numbers each group at its centre over the placed cells. It is drawn by
+``make picture-tall-spares`` from the final DEF.

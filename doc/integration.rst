@@ -10,6 +10,273 @@ the north. Each copy takes the equalizer stream and its configuration on the
 west edge, sends the derotated stream from the east edge, and carries the
 precoder's antenna-sample bus from its south edge to its north edge.
 
+Release 1.4, the tall derivative
+--------------------------------
+
+The derivative is a part of the same block for a slot at the top that is 1.25
+times as tall as it is wide: 219.726 by 274.050 um. Its function, cycle
+behaviour, clocks (``clk`` at 941 ps, ``axi_clk`` at 1,882 ps), ports,
+registers, modes, port budgets, pin sides and pin order are release 1.2's.
+Its outline, pin positions, supply straps, layout and views are its own, so
+the top takes it with its own LEF and timing views. It also carries 74 groups
+of spare cells for a fix in metal. Release 1.2 stays the part of record, and
+every other section of these notes holds for the derivative except where this
+section says otherwise. Its figures come from ``make integration-figures-tall``
+on the derivative's layout of record (run ``tall_eco``, DEF SHA-256
+``5f5608bdf01d...``) and from its sign-off run with ``--record``
+(``build/signoff/shawville_cpe_tall``), which read the same layout.
+
+The top changes the slot and takes the derivative's GDS, LEF, final netlist,
+SPEF, timing views at SS and FF and scan chain order file, built by ``make
+handoff-tall`` into ``build/handoff-tall/``. The constraints are release
+1.0's ``constraints/func.sdc`` and ``constraints/shift.sdc``. The hand-off SDC
+names ``u_derotator.operand_data[68]$_DFF_P_`` as the reference flip-flop of
+the ``clk`` port budgets and
+``u_axi_regs.g_reference[0].g_word[0].entries[10]$_DFFE_PP_`` for
+``axi_clk``. ``make compare-lef-tall`` finds the same pins as in release 1.2's
+LEF, with the same directions, layers, edges and order along each edge. The
+outline and every pin's place differ, and the LEF holds SLVT implant
+obstructions, since 0.16% of the cells are SLVT.
+
+.. list-table:: Pin groups (run ``tall_eco``, ``make pin-groups-tall``)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - ``eq_*``
+     - west
+     - M4
+     - 136
+     - y 3.996
+     - y 150.444
+     - 0.912 to 0.960
+   * - ``rst_n``, ``clk``, ``scan_en``, ``axi_clk``, ``axi_rst_n``
+     - west
+     - M4
+     - 5
+     - y 151.356
+     - y 155.196
+     - 0.960
+   * - ``s_axi_*``
+     - west
+     - M4
+     - 106
+     - y 156.156
+     - y 270.060
+     - 0.912 to 0.960
+   * - ``scan_in[k]``, ``scan_out[k]``
+     - west
+     - M4
+     - 32
+     - y 11.676
+     - y 262.380
+     - pairs 16.224 to 17.232 apart
+   * - ``dr_*``
+     - east
+     - M4
+     - 147
+     - y 21.132
+     - y 199.068
+     - 1.200 to 1.248
+   * - ``thru_in_data``, ``thru_in_ctrl``
+     - south
+     - M5
+     - 520
+     - x 14.988
+     - x 189.372
+     - 0.336
+   * - ``thru_out_data``, ``thru_out_ctrl``
+     - north
+     - M5
+     - 520
+     - x 14.988
+     - x 189.372
+     - 0.336
+
+The pin shapes are release 1.2's (0.084 by 0.024 um on M4, 0.024 by 0.084 um on
+M5), flush with the die edge. The scan pin pairs sit among the other west pins,
+which leaves gaps of up to 2.880 um in those groups. Each ``thru_out`` pin lies
+at the x of its ``thru_in`` pin (largest offset 0.000 um), so copies stacked
+from south to north still join bit for bit, but the through-bus pins now start
+14.988 um from the west edge, where release 1.2's start 40.620 um from it. The
+precoder and the fronthaul block must line up with these positions.
+
+.. list-table:: Power pins (run ``tall_eco``)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first centre x (um)
+     - pitch (um)
+     - y (um)
+   * - ``VDD``
+     - M9
+     - 11
+     - 1.600
+     - 8.680
+     - 20.000
+     - 1.071 to 272.979
+   * - ``VSS``
+     - M9
+     - 11
+     - 1.600
+     - 5.080
+     - 20.000
+     - 1.071 to 272.979
+
+The M8 straps below them run east to west at the same width and pitch,
+``VDD`` from y 8.680 um and ``VSS`` from y 5.080 um. The die is 10.9863
+pitches wide, so copies placed side by side at the die width shift the strap
+pattern by 19.726 um from one copy to the next.
+
+.. list-table:: Power on the workload (release 1.4, sign-off runs ``shawville_cpe_tall`` and ``eco2-record``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - derivative
+   * - power, typical corner, 58.4 us workload
+     - 65.39 mW
+     - 67.62 mW
+   * - SRAMs: instance power and sign-off's fixed 5 mW each (40 mW)
+     - 43.61 mW
+     - 43.62 mW
+   * - clock tree
+     - 3.45 mW
+     - 4.22 mW
+   * - leakage
+     - 1.06 mW
+     - 1.10 mW
+   * - static drop, worse rail (``VSS``)
+     - 1.11% (7.74 mV)
+     - 1.13% (7.88 mV)
+   * - mean supply current at 0.7 V
+     - 93.4 mA
+     - 96.6 mA
+   * - SLVT share
+     - 0%
+     - 0.16% (of 67,826 cells)
+
+The grid of the top must supply about 97 mA to each copy of the derivative,
+about 0.77 A for eight. The drop inside the block is 1.13% of the supply, so
+with a limit of 3% per rail for the chip the grid of the top may drop 1.87%
+(13.1 mV) at the straps. Of the 1.10 mW of leakage the eight SRAMs take
+1.03 mW. The power stays within release 1.2's goal of 70 mW.
+
+.. list-table:: Mean clock insertion (run ``tall_eco`` and release 1.2's ``eco2``, functional constraints, midway between early and late)
+   :header-rows: 1
+
+   * - mean
+     - release 1.2 at SS
+     - derivative at SS
+     - release 1.2 at FF
+     - derivative at FF
+   * - ``clk`` flip-flops
+     - 321.8 ps
+     - 310.4 ps
+     - 199.7 ps
+     - 189.3 ps
+   * - SRAM clock pins
+     - 227.8 ps
+     - 208.5 ps
+     - 144.2 ps
+     - 125.3 ps
+   * - ``axi_clk`` flip-flops
+     - 328.2 ps
+     - 307.9 ps
+     - 190.3 ps
+     - 181.7 ps
+
+The top treats each clock pin as a sink that already carries the mean
+insertion of its flip-flops, now 310.4 ps at SS and 189.3 ps at FF for
+``clk``. The ``axi_clk`` tree is 2.5 ps shorter than the ``clk`` tree at SS and
+7.6 ps shorter at FF. At sign-off setup at SS is +37.7 ps in the functional
+mode and hold at FF +11.7 ps in both modes, against release 1.2's +31.1 and
++12.7 ps.
+
+The scan chains keep their count, clocks and ends: chains 0 to 14 hold 840 or
+841 ``clk`` flip-flops each and chain 15 the 448 ``axi_clk`` flip-flops, every
+first and last flip-flop between x 1.2 and 12.3 um. The 148 spare flip-flops
+are on chains 0 to 14, where release 1.2's chains hold 829 to 846. Chains 0, 7
+and 15 give their bits out without inversion and the other 13 inverted. The
+order file is ``build/handoff-tall/shawville_cpe_scan_order.txt``.
+
+``scan_en`` keeps release 1.2's contract (design review ER-17). The layout
+times it on ``clk`` with its budget of 380 ps, and it may change at the
+functional clock within that budget, as in release 1.2. With the layout's
+constraints its paths keep the slack below, against release 1.0's run
+``closure`` (see Test), on which that contract rests.
+
+.. list-table:: ``scan_en`` with the layout's constraints (run ``closure``, ``make integration-figures-eco2`` and ``-tall``)
+   :header-rows: 1
+
+   * - slack
+     - release 1.0
+     - release 1.2
+     - derivative
+   * - setup at SS
+     - +71.8 ps
+     - +41.2 ps
+     - +55.1 ps
+   * - hold at SS
+     - +51.9 ps
+     - +69.6 ps
+     - +37.6 ps
+   * - setup at FF
+     - +251.1 ps
+     - +257.6 ps
+     - +259.2 ps
+   * - hold at FF
+     - +32.3 ps
+     - +27.7 ps
+     - +16.1 ps
+
+The worst setup path ends at the test enable of an SRAM clock gate, whose clock
+leads. The least hold at FF is at the ``SE`` pins of ``axi_clk`` flip-flops of
+the AXI registers, whose clock carries the 30 ps window of its source latency.
+The derivative's layout repairs these paths to 14 ps of hold by the router's
+timer, so it keeps about half of release 1.0's hold at FF. A top that changes
+``scan_en`` while the clocks run must hold it there in its flat timing. Sign-off
+holds ``scan_en`` by case analysis in both modes, as for release 1.2.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group holds 2 ``NAND2x2``, 2 ``NOR2x1``, 2 ``INVx2``, a
+``BUFx4f``, a ``BUFx2``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x2``, 2
+``SDFHx1`` and a ``TIELOx1``, all LVT (Shawville-CPE floorplan and clocking,
+Tall derivative). Its cells are named ``spare_gNN_<kind>_<k>`` (for example
+``spare_g07_nand2_1`` or ``spare_g07_flop_0``) and its tie cell
+``spare_gNN_tie``. Every input of a group is held low by its tie cell, and
+every output is open. Each logic cell of the block lies within 20 um of a
+group. The map ``doc/tall-spares.png`` numbers the groups at their centres.
+
+A fix in metal only uses them in this way:
+
+1. Find the nearest group to the logic that the fix changes, on the map or by
+   name in the final DEF.
+2. Disconnect the tie net from each input that the fix uses, and leave the
+   unused inputs tied.
+3. Connect the inputs and outputs in metal, and break the old connection where
+   the fix replaces a driver.
+4. A spare flip-flop is already clocked by ``clk`` on the ungated tree and
+   stitched into a scan chain, so its clock and scan pins need no new wire. Its
+   ``D`` takes the new logic in place of the tie, and a reset or an enable is
+   made from the spare gates. No spare flip-flop runs on ``axi_clk``.
+5. The chain order file changes only if a spare flip-flop is taken out of its
+   chain.
+6. Extract the layout again, regenerate the timing views and the LEF, and
+   run the sign-off again.
+
+A spare flip-flop that is used stays on its chain, so the fix keeps full scan.
+
 Release 1.3, the 1.2 GHz grade
 ------------------------------
 
@@ -905,4 +1172,6 @@ These were not run:
 
 The same holds for the 1.2 GHz grade. Its ``scan_en`` was timed only by the
 layout's own constraints, at the shift period, and its integration figures
-cover SS and FF only.
+cover SS and FF only. It holds for the tall derivative too, whose ``scan_en``
+was timed only by the layout's constraints, at the functional clock. No fix
+has yet been made with its spare cells.

@@ -1,6 +1,51 @@
 Shawville-CPE release note
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 adds the tall derivative, release 1.2's function laid out anew
+for a slot at the top 1.25 times as tall as it is wide, 219.726 by 274.050 um,
+with 74 groups of spare cells for a later fix in metal. It is synthesized from
+release 1.2's patched RTL with release 1.0's script and constraints, which
+gives release 1.2's netlist, and needs no RTL change of its own
+(Shawville-CPE run records, release 1.4). Its layout is built by ``make tall``
+and signed off by ``make signoff-tall``. Release 1.2 stays the part of record,
+and releases 1.0 to 1.3 still rebuild to their signed-off DEFs. The commit of
+the release and the runs that signed it off are named in the README.
+
+What changes for the top when it takes the derivative:
+
+* The slot: a die of 219.726 by 274.050 um in place of 245.376 by 245.430 um.
+* The LEF: the new outline, every pin at a new place on its edge, and 11
+  ``VDD`` and 11 ``VSS`` straps on M9 in place of 12 each. The through-bus pins
+  span x 14.988 to 189.372 um (Shawville-CPE integration notes, Release 1.4).
+* The views: GDS, final netlist, SPEF, timing views at SS and FF and the scan
+  chain order file, built by ``make handoff-tall`` into
+  ``build/handoff-tall/``. The chains hold the 148 spare flip-flops, 840 or 841
+  flip-flops on each ``clk`` chain.
+* Power on the workload is 67.62 mW against 65.39 mW, the mean supply current
+  96.6 mA against 93.4 mA, and the static drop 1.13% against 1.11%.
+* With the layout's constraints ``scan_en`` keeps +16.1 ps of hold at FF
+  against release 1.2's +27.7 ps, which the top's flat timing must hold where
+  it changes ``scan_en`` at the functional clock.
+* Spare groups across the strips and channels, with a group within 20 um of
+  every logic cell, the map ``doc/tall-spares.png`` and the procedure
+  for a fix in metal in the integration notes.
+
+What does not change: the function and every register, the cycle behaviour at
+the ports, the port names and directions, the side of every pin and the order
+of the pins along each edge, the pin shapes and layers, both clocks at 941 and
+1,882 ps, the port budgets and the constraints ``constraints/func.sdc`` and
+``constraints/shift.sdc``, both modes, the 16 scan chains with chain 15 on
+``axi_clk`` and every chain's ends by the west pins, the ``scan_en`` contract of
+release 1.2, and the other rules of the Shawville-CPE integration notes.
+
+``make check-views-tall`` holds the derivative's views to its layout and
+passes: every arc is within 0.83 ps at SS and 0.42 ps at FF. ``make
+compare-lef-tall`` finds no difference from release 1.2's LEF in pin names,
+directions, layers, edges or order.
+
 Release 1.3
 -----------
 

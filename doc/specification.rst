@@ -476,6 +476,10 @@ The 1.2 GHz grade of release 1.3 runs ``clk`` at 833 ps and ``axi_clk`` at
 1,666 ps, in the same relation. Its function and cycle behaviour are those
 given here, so every figure in cycles holds for it unchanged.
 
+The tall derivative of release 1.4 runs both clocks at the periods above, with
+the function and cycle behaviour given here, in an outline of its own (see RTL
+freeze and outline).
+
 Transfers between the clocks work at either phase of ``axi_clk``. Events of
 the core (sticky errors, counters, saturation flags, last phases) are kept in
 ``clk`` flip-flops that the AXI slave reads as synchronous data. A request from
@@ -521,6 +525,10 @@ clocks. Every chain starts and ends beside the scan pins on the west edge.
 Clock gates are ``ICG`` cells behind the ``clock_gate`` wrapper, with
 ``scan_en`` on the test enable.
 
+In the tall derivative chains 0 to 14 also hold 148 spare flip-flops on
+``clk``, whose ``D`` is tied low. They shift like every other flip-flop and
+take no part in the function.
+
 RTL freeze and outline
 ----------------------
 
@@ -552,3 +560,26 @@ testbench, so that the frozen files still build release 1.0. Release 1.2 adds
 one patch of the RTL, applied after those of release 1.1, and changes neither
 the model nor the testbench. The 1.2 GHz grade of release 1.3 synthesizes
 the RTL of release 1.2 for its shorter period and adds no patch.
+
+The tall derivative of release 1.4 synthesizes the RTL of release 1.2 at
+941 ps, adds no patch, and is laid out in an outline of its own, fixed for a
+slot 1.25 times as tall as it is wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 219.726
+     - 274.050
+     - 60,216
+   * - core
+     - 217.566
+     - 271.890
+     - 59,154
+
+Height over width is 1.2497 for the core and 1.2472 for the die. The
+starting utilization is 52.41% with the spare cells.

@@ -243,3 +243,36 @@ and compares the 1,044 captured bits that the netlist foretells. A copy at the
 functional periods fails on the assertion. The rule holds there at the
 ``scan_en`` port only; the top's own scan control rests on the integration
 notes.
+
+Release 1.4, the tall derivative
+--------------------------------
+
+The derivative synthesizes release 1.2's patched RTL, so its bench, model and
+cases are release 1.1's, unchanged, in the copy in ``build/tall/src``. Its
+design description (``eco/shawville_cpe-tall.json``) runs the bench with
+``clk`` at 0.941 ns. The twelve runs pass in RTL and on both netlists,
+coverage is 99.32% of lines and 99.15% of branches, and 29 of the sign-off
+command's 30 mutants are caught (18 of 20 in control logic), with release
+1.2's three survivors in the phase unit (``make tall-test`` and the sign-off
+run of record). The own checks add the through bus's word check on the
+derivative's final netlist at 0.941 ns: in each of the twelve runs, every word
+left two cycles after it entered, unchanged (``make checks-tall``).
+
+The spare cells add nothing that the ports can see. The spare gates' outputs
+are open, and the spare flip-flops take a tied ``D`` and drive only the next
+``SI`` of their chain, through buffers, so with ``scan_en`` low, as the
+equivalence check holds it, no output depends on them. The routed netlist is
+proved equal to the RTL (``make equivalence-tall``). The scan flush shifts all
+16 chains of the final netlist, the 148 spare flip-flops included, and the
+floorplan check counts them on their chains (design review ER-16). The spare
+check holds each group's mix, ties, thresholds, clocks and dont_touch marks and
+its distance to the logic, and ``make tall-check-faults`` shows it failing on a
+placed design without the east strip's groups and on one with a spare gate in
+SLVT, a spare that its name places in no group and a spare flip-flop clocked
+from its tie cell.
+
+The derivative's layout times ``scan_en`` at the functional clock, as release
+1.2's does, so the shift rule of the grade does not apply to it. The rule's
+assertion is still bound into the flush bench, which holds ``scan_en`` high
+from the start, so it sees no change. The grade's scan capture simulation was
+not run on the derivative.

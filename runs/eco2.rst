@@ -217,7 +217,11 @@ over the 266 that launch into that SRAM.
 
 Every SRAM now leads by at least 45 ps at FF, over all launching flip-flops
 and over its own; bank 1's lead over its own 266 flip-flops was 39.2 ps in
-release 1.1. No SRAM input has a hold buffer. The larger lead of the east
+release 1.1. No hold buffer stands in series on an SRAM input. Traced back
+through inverters too (``flow/tall/report_sram_inputs.tcl``, release 1.4),
+259 of the 2,128 SRAM inputs lie behind a hold buffer that release 1.0's tree
+stage put on the register ahead of an inverter, and releases 1.1 and 1.2 keep
+them; the count of buffers in series stopped at the inverter. The larger lead of the east
 channel (112.8 ps at SS on bank 6) takes the read registers' hold at SS from
 56.6 to 26.8 ps, so the read registers would miss hold at about 140 ps of lead
 at SS; sign-off reads the same path at 25.6 ps (``hold/func/SS``, bank 6

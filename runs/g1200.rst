@@ -389,7 +389,10 @@ too close to the bound for the routed wires.
 
 Every SRAM leads its own launching flip-flops by at least 56.3 ps at FF
 (DR-10), the read registers keep at least +41.9 ps of hold at SS and +95.5 ps
-at FF, and none of the 2,128 SRAM inputs carries a hold buffer. In release 1.2
+at FF, and no hold buffer stands in series on an SRAM input. Traced back
+through inverters too (``flow/tall/report_sram_inputs.tcl``, release 1.4), 12
+of the 2,128 SRAM inputs lie behind a hold buffer on the register ahead of an
+inverter, which the count of buffers in series did not see. In release 1.2
 the leads at FF were 55.8 to 69.4 ps.
 
 Timing against release 1.2
@@ -489,10 +492,16 @@ Timing against release 1.2
      - +28.7 ps
      - +41.2 ps
    * - ``scan_in`` to the chains
-     - +1021.1 ps
-     - +815.4 ps
-     - +31.0 ps
-     - +28.5 ps
+     - +233.6 ps
+     - +144.6 ps
+     - +22.5 ps
+     - +21.4 ps
+
+The ``scan_in`` row first held the worst path of the ``axi_clk`` group alone
+(+1021.1, +815.4, +31.0 and +28.5 ps), from reports made before the class
+report took the worst path over all groups; the row above comes from the same
+target run again, release 1.4, on the same layouts, and every other row read
+the same.
 
 Release 1.2 is timed at 941 ps with its own constraints, the grade at 833 ps.
 The flow's timer gives the output ports reconvergence credit on the common

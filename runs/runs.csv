@@ -27,3 +27,11 @@ g1200-place,release 1.3 grade: release 1.2's RTL synthesized for 833 ps and plac
 g1200-r1,release 1.3 grade: first layout in LVT and RVT with sign-off's slack and electrical checks,4,,,5.8,0.0,11.5,11,0,runs/g1200.rst
 g1200-r2,release 1.3 grade: Vt stage at 10 ps and through-bus hold buffers trimmed to 15 ps,4,,,9.3,0.0,10.1,11,0,runs/g1200.rst
 g1200,release 1.3 grade: Vt stage at 20 ps at global route and trim to 20 ps; full sign-off with record,4,71543,10710.4,20.4,0.0,12.4,11,0,runs/g1200.rst
+tall-place,release 1.4 derivative: release 1.2's netlist placed in the tall floorplan with 74 spare groups,4,56351,,26.7,0.0,,,,runs/tall.rst
+tall-route1,release 1.4 derivative: first global route; failed on a clock inverter that the repair put into the through bus,4,,,,,,,,runs/tall.rst
+tall-r1,release 1.4 derivative: first routed layout with CKINVDC barred and the ECO stage at 12 ps; full sign-off failing only the record check,4,69989,10504.2,21.5,0.0,10.6,,0,runs/tall.rst
+tall-route3,release 1.4 derivative: SRAM tap rule also holding 20 ps of SRAM input hold at FF; global route,4,70063,,20.3,0.0,,,,runs/tall.rst
+tall-route4,release 1.4 derivative: SRAM input nets held during the tree stage's repair; global route,4,67414,,21.0,0.0,,,,runs/tall.rst
+tall-route5,release 1.4 derivative: the placement repair's hold buffers taken out; global route,4,66747,,20.2,0.0,,4,,runs/tall.rst
+tall-record1,release 1.4 derivative: ECO stage judging the functional mode to 14 ps and Vt stage at 30 ps at global route; full sign-off with record (fc692cd), since replaced,4,67733,10297.9,37.7,0.0,11.7,4,0,runs/tall.rst
+tall,release 1.4 derivative: ECO stage's second round on the paths from scan_en with the layout's constraints; full sign-off with record,4,67826,10304.7,37.7,0.0,11.7,4,0,runs/tall.rst
