@@ -1,7 +1,7 @@
 """Windows of the die that sign-off's DRC runs read, and their markers by rule.
 
-Each window file of a run holds the shapes that touch one window of the die's 25 by 25 grid, with whole cells at
-its edges. A window is placed between the far edge of its shapes that lies lowest and the near edge that lies
+Each window file of a run holds the shapes that touch one window of a grid of 10 um windows over the die (25 by 25
+on the square die, 22 by 28 on the tall derivative's), with whole cells at its edges. A window is placed between the far edge of its shapes that lies lowest and the near edge that lies
 highest. The markers come from the run's violations.txt.
 
 With --touched, a file of "column row" lines (flow/change_windows.tcl), it also says which of those windows each
@@ -11,13 +11,18 @@ usage: drc_windows.py [--touched WINDOWS] DRC_FOLDER [DRC_FOLDER ...]
 """
 import collections
 import glob
+import math
 import os
 import sys
 
 import klayout.db as db
 
-GRID = 25
+WINDOW = 10.0
 BOUNDARY = (235, 0)
+
+
+def grid(die):
+    return math.ceil(die.width() / WINDOW - 1e-6), math.ceil(die.height() / WINDOW - 1e-6)
 
 
 def windows(folder, die):
@@ -41,7 +46,8 @@ def windows(folder, die):
         if low_x == float("inf"):
             raise SystemExit(f"{path}: no shapes to place the window")
         x, y = (low_x + high_x) / 2, (low_y + high_y) / 2
-        found.add((min(GRID - 1, int(x / die.width() * GRID)), min(GRID - 1, int(y / die.height() * GRID))))
+        columns, rows = grid(die)
+        found.add((min(columns - 1, int(x / WINDOW)), min(rows - 1, int(y / WINDOW))))
     return len(files), found
 
 
@@ -99,12 +105,13 @@ def main():
             print(f"  reads {len(read)} of the {len(touched)} touched windows: " + " ".join(f"{c},{r}" for c, r in read))
         for rule, number in sorted(counts.items()):
             print(f"  {rule:16s} {number:7d}")
-    print(f"all runs: {len(union)} of {GRID * GRID} windows read")
+    columns, rows = grid(die)
+    print(f"all runs: {len(union)} of {columns * rows} windows read")
     if touched is not None:
         unread = sorted(touched - union)
         print(f"touched windows read by no run: {len(unread)} of {len(touched)}: " + " ".join(f"{c},{r}" for c, r in unread))
-    rows = [''.join('#' if (column, row) in union else '.' for column in range(GRID)) for row in reversed(range(GRID))]
-    print("\n".join(rows))
+    lines = [''.join('#' if (column, row) in union else '.' for column in range(columns)) for row in reversed(range(rows))]
+    print("\n".join(lines))
 
 
 if __name__ == "__main__":

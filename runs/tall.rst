@@ -986,7 +986,41 @@ buffers only, and every word of the twelve bench runs on the final netlist at
 netlist equal to the patched RTL (EQUIVALENT). ``make check-views-tall``
 holds the hand-off views to the layout within 0.83 ps at SS and 0.42 ps at
 FF, and ``make compare-lef-tall`` finds no difference in names, directions,
-layers, edges or pin order against release 1.2's LEF.
+layers, edges or pin order against release 1.2's LEF. It lists 18 other
+differences, all of them expected:
+
+.. list-table:: The derivative's LEF against release 1.2's (``make compare-lef-tall``, ``build/checks-tall/lef/compare.log``)
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - derivative
+     - reason
+   * - ``SIZE``
+     - 245.376 by 245.430 um
+     - 219.726 by 274.050 um
+     - the derivative's slot
+   * - pin shapes
+     - 1,468 pins
+     - 1,467 of the 1,468 in another place; names, directions, layers and
+       edges the same
+     - the pins are spread over the new edges in the same order: the west edge
+       now runs from y 3.996 (``eq_data[0]``) to 270.060 um
+       (``s_axi_rvalid``), the east edge from 21.132 to 199.068 um, and the
+       through bus from x 14.988 to 189.372 um on both edges
+   * - order in which the pins are written
+     - ``VDD`` first
+     - ``axi_clk`` first
+     - the writer's order of the supply pins; the order along each edge is
+       the same
+   * - obstructions on M1 to M9 and the LVT and RVT implants (13 items)
+     - one rectangle over the die, 60,222.6 um2
+     - one rectangle over the die, 60,215.9 um2
+     - the outline
+   * - obstructions on the SLVT implants (2 items)
+     - none
+     - one rectangle over the die
+     - the Vt stage's 0.16% SLVT cells; release 1.2 has none
 
 DRC
 ---
