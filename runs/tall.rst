@@ -910,6 +910,25 @@ gave SIGNOFF PASS and wrote the row ``shawville_cpe_tall`` of
   SIGNOFF PASS shawville_cpe_tall: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
   figures: ... cell_area_um2=10305 ... power_mw=67.62 period_ns=0.941 setup_slack_ns=0.03771 hold_slack_ns=0.011657 ...
 
+The layout was then signed off from a clean checkout of commit ``9fec5e5``
+with ``build/`` empty: ``make signoff-tall SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8`` rebuilt releases 1.0, 1.1 and 1.2 to their signed-off DEFs,
+built the derivative's layout to the recorded DEF byte for byte, and gave
+SIGNOFF PASS under the release bars with the record check holding the run to
+the row, and all nine own checks passing, in 43 minutes::
+
+  release 1.0 DEF rebuilt with SHA-256 7e4369e2bf219a7d335feaee5eccce5e568139e47434f4def2c078f1c6dc8878
+  release 1.1 DEF rebuilt with SHA-256 85658ceff7282d966af9e836986b085be68b8f5deba61baf22288d56a7e5a271
+  release 1.2 DEF rebuilt with SHA-256 ffb5674db2ee6b542b2a1b3b9e5f04030d6274149afa395fd01e0895250cb275
+  SIGNOFF PASS shawville_cpe_tall: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the same checkout ``make signoff-g1200`` and ``make signoff-eco2`` with
+``SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS for the grade and release 1.2
+again (30 passed each, their own checks passing), ``make
+released-layout-g1200`` found the grade's DEF with its signed-off SHA-256,
+and the derivative's hand-off, view check, LEF comparison and equivalence
+check passed.
+
 This record replaces that of commit ``fc692cd`` (``tall-record1``), which
 read the earlier layout (DEF SHA-256 ``72b4a876eb13...``) and gave SIGNOFF
 PASS with the same 29 checks, +37.7 ps of setup, +11.7 ps of hold and
@@ -1025,8 +1044,50 @@ differences, all of them expected:
 DRC
 ---
 
-The record run's own draw read 124 of the die's 616 windows, with markers
-only in 13 rules that stock blocks break too (47,300 markers).
+The die is laid out anew, so its DRC was read with sign-off's own draws, as
+release 1.3's was. Each draw reads 124 of the die's 616 windows of 10 um
+(22 by 28). The record run and eight more draws with seeds 2 to 9
+(``make tall-drc-seedN``, one ``signoff run --only drc --seed N`` each) read
+313 of the 616 windows between them (``make drc-windows-tall``). Every draw
+passed sign-off's ``drc`` check, with markers in the same 13 rules that the
+stock blocks break too (GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3,
+M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and
+V7.M8.AUX.2), 47,199 to 48,981 markers a draw. The script places each window
+file by the shapes in it, and 2 to 6 files of a draw fall on a neighbour's
+window, so the count of windows read is a lower bound. The map shows the
+windows read, north at the top::
+
+  ......................
+  ..###.###.#########..#
+  .#......#...#.#.......
+  #####.................
+  ######.........#......
+  ################..#...
+  #.####.###############
+  ##################.###
+  ##...#.......###...###
+  ##...###.#...###..####
+  ##....#......##....###
+  ....####....###....###
+  ##...##......###....##
+  ##..####.....###...###
+  ##...###....####...###
+  ##..###...#..###...###
+  ######################
+  ##...##....#.###..####
+  ##..###.##..###....###
+  #...###.....####..####
+  #...###....#..##..####
+  #....##......###...###
+  ....####.....####..###
+  ....###......##......#
+  .....##......###....##
+  ......#..##..##.......
+  .#.#.##.#####......#..
+  ###################..#
+
+303 windows were read by no draw. The draws pick their windows by seed, and
+no further draw was run for them.
 
 What failed or went unchecked
 -----------------------------
@@ -1055,7 +1116,8 @@ What failed or went unchecked
   removed.
 - Global routing leaves 4 gcell edges one track over capacity. Detailed
   routing cleared them (0 violations), so no fix was tried.
-- Sign-off's DRC reads 124 of the die's 616 windows in one draw.
+- Sign-off's DRC reads 124 of the die's 616 windows in one draw; nine draws
+  read 313, and 303 were read by no draw.
 - Sign-off's ``rtl`` check passed, but 336 of its 41,687 compare points (bits
   of the derotator's multipliers) rest on 20,000 random cycles, not a proof.
   ``make equivalence-tall`` proves the routed netlist equal to the RTL as

@@ -1,8 +1,9 @@
 # Shawville-CPE
 
 Shawville-CPE is the PTRS phase-error estimator and derotator slice of an FR2
-uplink receiver, built as a hard macro on ASAP7 at 1.0625 GHz, with a second
-part, the 1.2 GHz grade, that takes the same slot at the top. It takes the
+uplink receiver, built as a hard macro on ASAP7 at 1.0625 GHz, with two more
+parts: the 1.2 GHz grade, which takes the same slot at the top, and the tall
+derivative, which takes a slot 1.25 times as tall as it is wide. It takes the
 MIMO equalizer's four-layer output for one 100 MHz component carrier (792
 subcarriers at 120 kHz), estimates the common phase error of every symbol from
 its PTRS elements on two PTRS ports, buffers up to five symbols in eight
@@ -19,17 +20,141 @@ wires, drawn by `make picture`; release 1.1 changes it only in the west strip
 and reroutes 33 nets (`doc/eco2.png`). `doc/floorplan.rst` also shows its
 placement by unit, and `runs/global-route.rst` its congestion map.
 
-## Two parts: release 1.2 and the 1.2 GHz grade
+## Three parts: release 1.2, the 1.2 GHz grade and the tall derivative
 
-This commit of main is release 1.3. It holds two parts of the block with the
-same function, ports, registers, modes, outline and pins:
+This commit of main is release 1.4. It holds three parts of the block with the
+same function, ports, registers and modes:
 
-- release 1.2, the part of record, at 1.0625 GHz (`clk` at 941 ps), described
-  in its own section below;
+- release 1.2, the part of record, at 1.0625 GHz (`clk` at 941 ps), in a
+  square slot of 245.376 x 245.430 um, described in its own section below;
 - the 1.2 GHz grade (`clk` at 833 ps, `axi_clk` at 1,666 ps), a new
-  implementation of release 1.2's function, laid out anew on release 1.0's
-  floorplan, with its own level and configuration
-  (`signoff/shawville_cpe_g1200.toml`, named `shawville_cpe_g1200`).
+  implementation of release 1.2's function in the same slot, laid out anew on
+  release 1.0's floorplan (`signoff/shawville_cpe_g1200.toml`, named
+  `shawville_cpe_g1200`);
+- the tall derivative (`clk` at 941 ps, `axi_clk` at 1,882 ps), release 1.2's
+  function in a slot of 219.726 x 274.050 um, 1.25 times as tall as it is wide
+  and of the same area, on a floorplan of its own, with spare cells for a later
+  metal-only fix (`signoff/shawville_cpe_tall.toml`, named
+  `shawville_cpe_tall`).
+
+| part | clocks | slot | signed off | by |
+|---|---|---|---|---|
+| release 1.2 | 941 and 1,882 ps | 245.376 x 245.430 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-eco2`, clean checkout of `41028af`, again of `ef9c043` and `9fec5e5` |
+| 1.2 GHz grade | 833 and 1,666 ps | the same | SIGNOFF PASS under the release bars, 30 passed | `make signoff-g1200`, clean checkout of `a7fa77d`, again of `9fec5e5` |
+| tall derivative | 941 and 1,882 ps | 219.726 x 274.050 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-tall`, clean checkout of `9fec5e5` |
+
+### The tall derivative
+
+The derivative needed no RTL change of its own: it is release 1.2's patched
+RTL (the released `rtl/`, then release 1.1's and release 1.2's patches),
+synthesized anew for 941 ps with release 1.0's script and constraints. The
+SRAM field of release 1.0 stands 14.6 um from the core's west edge and 20 um
+above its south edge, so the west strip is 14.6 um wide, the east strip
+30.0 um, the south strip 20.0 um and the north strip 73.9 um. Pins keep their
+sides and order, with each north pin straight above its south pin. The clock
+trees, SRAM clock gates and Vt stage follow release 1.3, and the layout's
+constraints are release 1.0's, so `scan_en` keeps its 380 ps budget on `clk`
+as release 1.2 promises the top. 74 spare groups of 14 LVT cells (two NAND2,
+two NOR2, two inverters, two buffers, an AOI21, an OAI21, an XOR2 and two scan
+flip-flops, their inputs on a tie cell) stand in every strip and channel, so
+that every logic cell has a group within 20 um. Their flip-flops are clocked
+by `clk` and sit in the scan chains. The record of the derivative is
+`runs/tall.rst`, its release note with what the top changes is in
+`doc/release.rst`, its floorplan and spare map are in `doc/floorplan.rst`, and
+its integration notes are in `doc/integration.rst`.
+
+<img src="doc/tall.png" width="400" alt="The tall derivative's layout: release 1.0's SRAM field near the south-west corner of a taller die, the narrow west strip, the east strip, the deep north strip and both through-bus stages in their bands">
+
+The derivative's layout and figures come from commit `9fec5e5`, whose DEF
+has SHA-256 `5f5608bdf01d...`. `make signoff-tall SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8`, run once from a clean checkout of `9fec5e5` with `build/`
+empty, rebuilt releases 1.0, 1.1 and 1.2 to DEFs with the SHA-256 of the
+signed-off ones (`7e4369e2...`, `85658ceff728...` and `ffb5674db2ee...`),
+built the derivative's synthesis, floorplan, placement with its spare groups,
+clock trees, routing, the ECO stage's two rounds and GDS, which gave the DEF
+of the recorded run byte for byte, and gave **SIGNOFF PASS** for
+`shawville_cpe_tall` under the release bars (30 checks passed, 4 not
+applicable, the record check holding the run to the recorded row), with all
+nine of the project's own checks passing on the derivative's layout, in 43
+minutes. In the same checkout, `make signoff-g1200 SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=6` then gave SIGNOFF PASS for the grade again (30 passed, 4 not
+applicable), with its nine own checks passing, the scan capture among them,
+in 61 minutes; `make released-layout-g1200` found the grade's DEF rebuilt
+with its signed-off SHA-256 (`9910f024de2d...`); `make signoff-eco2
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`, run beside it, gave SIGNOFF PASS for
+release 1.2 again (30 passed, 4 not applicable), with its own checks passing,
+in 70 minutes; and `make handoff-tall`, `make check-views-tall`, `make
+handoff-eco2`, `make compare-lef-tall` and `make equivalence-tall` passed as
+written here. The commits after `9fec5e5` change documents, the tools notes
+and the grid of the DRC window report, which builds nothing.
+
+| target | specification | derivative | release 1.2 | source |
+|---|---|---|---|---|
+| setup | 941 ps at SS, 30 ps uncertainty, 5% OCV | +37.7 ps (func, SS) | +31.1 ps | sign-off |
+| hold | 10 ps uncertainty, at SS and FF; at least +10 ps at FF for the top | +30.7 ps at SS, +11.7 ps at FF, both modes | +25.6, +12.7 ps | sign-off |
+| accumulator loop, on its own, no path exception | one cycle | setup +67.3 ps at SS, hold +14.9 ps at FF | +44.3, +14.2 ps | `acc_loop_slack` |
+| port paths | the specification's budgets | worst `dr_ready` +72.2 ps, `thru_in_` +141.3 ps, `eq_` +136.8 ps at SS | +64.7, +117.2, +119.7 ps | `make final-timing-tall` |
+| `scan_en` on `clk` | 380 ps budget, release 1.2's contract (ER-17) | setup +101.3 ps at SS, +50.6 ps to the SRAM clock gates; hold +39.3 ps at SS, +18.7 ps at FF | +71.8, +51.9, +32.3 ps (release 1.0's run `closure`, which releases 1.1 and 1.2 keep) | `make scan-en-timing-tall` |
+| SRAM clock lead (DR-10) | at least 45 ps at FF over each SRAM's own launching flip-flops | 61.2 ps or more; 63.8 to 73.6 ps at FF, 98.3 to 120.7 ps at SS | 45.7 ps or more | `make final-timing-tall` |
+| read-register hold (ER-9) | at least +15 ps at SS and FF | +33.0 ps at SS, +85.7 ps at FF | +25.6 ps at SS | `make final-timing-tall` |
+| SRAM inputs | no hold buffer on the 2,128 inputs | none, traced through buffers and inverters; hold +29.1 ps at FF | +34.5 ps | `make hold-buffers-tall`, `make final-timing-tall` |
+| port-register skew | within 30 ps of the mean | 13.8 ps at SS, 9.4 ps at FF (`clk`); 3.4 and 2.2 ps (`axi_clk`) | 18.3 ps at SS, 13.8 ps at FF | `port_skew` |
+| clock-pin slew | under 60 ps at SS | 44.3 ps, worst of 15,691 pins of both trees | 55.6 ps | `clock_slew` |
+| SLVT share | at most 32% of cells | 0.16% of 67,826 | 0% | `slvt_share` |
+| starting utilization | 52% within one point, spares included | 52.41% (52.16% without the spares) | 52.14% | `floorplan` |
+| outline, aspect | die area of 60,215 to 60,217 um2; aspect 1.0 to 1.25 | 219.726 x 274.050 um (60,215.9 um2), 1.2497 | 245.376 x 245.430 um | sign-off, `floorplan` |
+| ports, pin order | release 1.2's | the same; the LEF differs in outline and pin positions only, with SLVT implant obstructions | | sign-off `frozen`, `make compare-lef-tall` |
+| spares | a group within about 20 um of every logic region | 74 groups, 1,036 cells, 143.5 um2; farthest logic cell 19.58 um from its group | none | `spares` |
+| IR drop | at most 3% per rail | 1.13% VSS, 1.09% VDD | 1.11% VSS, 1.07% VDD | sign-off |
+| DRC, LVS, routing | clean | pass, stock-rule markers only in the 313 of 616 windows read over nine draws; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-tall` |
+| through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; every word of every bench run on the final netlist left 2 cycles later, unchanged | same | `through_bus` |
+| scan | 16 chains within 5%, spares in | 15 chains of 840 to 841 on `clk`, one of 448 on `axi_clk`; all 148 spare flip-flops on chains; flush passes | 829 to 846 | `floorplan`, `scan_flush` |
+| symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
+| power | at most 70 mW on the workload (release 1.2's goal) | 67.62 mW | 65.39 mW | sign-off |
+| mean supply current | no limit | 96.6 mA | 93.4 mA | `make integration-figures-tall` |
+| cells | about 50,000 (ceiling 100,000) | 48,831 synthesized, 67,826 placed | 48,831, 63,370 | sign-off |
+| bench, coverage, mutants | on the RTL that the derivative synthesizes | pass; 99.32% of lines, 99.15% of branches; 29 of 30 and 18 of 20 mutants | same | sign-off |
+| equivalence | routed netlist equal to the RTL it synthesizes | EQUIVALENT | EQUIVALENT | `make equivalence-tall` |
+| hand-off views | built and held to the layout | pass, every arc within 0.83 ps at SS and 0.42 ps at FF | one arc 5.52 ps apart | `make handoff-tall check-views-tall` |
+
+The derivative's figures come from the sign-off run with `--record` on its
+layout, from its own checks (`make checks-tall`) and from the flow's final
+timing and integration figures on that layout. The release 1.2 column
+repeats its section below, or comes from the same reports on release 1.2's
+layout.
+
+What is closed for the derivative: the floorplan, judged at placement by the
+picture by unit, the placed timing by class and the global route's
+congestion map; the spare groups; the cause of release 1.3's surplus hold
+buffers and its fix in the stage that inserted them; the clock trees with the
+SRAM clock gates, every SRAM input free of hold buffers; sign-off from a
+clean checkout; every own check on its layout; the equivalence of its routed
+netlist; its hand-off views built and checked; its LEF against release 1.2's;
+and releases 1.0 to 1.3 rebuilt to their signed-off DEFs.
+
+What is open for the derivative, besides release 1.2's open items, which hold
+for it too:
+
+- Global routing leaves 4 gcell edges one track over their adjusted capacity,
+  on M6 over the SRAMs' read data, which detailed routing clears.
+- Sign-off's DRC reads 124 of the die's 616 windows in each draw; nine draws
+  on the derivative's layout read 313 of them, and 303 were read by no draw.
+- The farthest logic cell is 19.58 um from a spare group, within the 20 um of
+  the spare check by 0.42 um. It is an input buffer by the west pins in the
+  north strip, and more cells there could take it over the limit.
+- `scan_en` keeps +18.7 ps of hold at FF under the layout's constraints,
+  against release 1.0's +32.3 ps. Sign-off's modes hold `scan_en` still, so
+  only the flow's timer reads these paths; the ECO stage needed a second round
+  for them (`runs/tall.rst`).
+- The setup-only repair at global route still pads 244 ends for hold (196
+  buffers), against 2,694 in release 1.3, and the ECO stage adds 986 and 93
+  more on the extracted layout in its two rounds. Shift paths take 4,442 hold
+  buffers, against 1,514 in release 1.0, for a cause not traced
+  (`runs/tall.rst`).
+- Releases 1.0 to 1.3 have no spare cells, so a metal-only fix is possible on
+  the derivative alone.
+
+### The 1.2 GHz grade
 
 The grade needed no RTL change of its own: it is release 1.2's patched RTL,
 synthesized for 833 ps. The trial at 833 ps met setup at placement in LVT and
@@ -76,13 +201,13 @@ compare-lef-g1200` and `make equivalence-g1200` then passed as written.
 | port paths | the locked budgets in ps | worst `thru_in_` +36.1 ps, `dr_ready` +29.4 ps, `eq_` +59.3 ps at SS | +117.2, +64.7, +119.7 ps | `make final-timing-g1200` |
 | SRAM clock lead (DR-10) | at least 45 ps at FF over each SRAM's own launching flip-flops | 56.3 ps or more; 57.9 to 74.0 ps at FF, 95.0 to 117.8 ps at SS | 45.7 ps or more | `make final-timing-g1200` |
 | read-register hold (ER-9) | at least +15 ps at SS and FF | +41.9 ps at SS, +95.5 ps at FF | +25.6 ps at SS | `make final-timing-g1200` |
-| SRAM inputs | no hold buffer on the 2,128 inputs | none buffered, hold +21.3 ps at FF | +34.5 ps | `make final-timing-g1200` |
+| SRAM inputs | no hold buffer on the 2,128 inputs | none in series, but 12 behind a hold buffer ahead of an inverter; hold +21.3 ps at FF | +34.5 ps | `make final-timing-g1200`, `make hold-buffers-tall` |
 | port-register skew | within 30 ps of the mean | 20.0 ps at SS, 10.7 ps at FF (`clk`); 2.3 and 3.0 ps (`axi_clk`) | 18.3 ps at SS, 13.8 ps at FF | `port_skew` |
 | clock-pin slew | under 60 ps at SS on both trees | 51.4 ps, worst of 15,453 pins of both trees | 55.6 ps | `clock_slew` |
 | SLVT share | at most 32% of cells | 0.35% (253 of 71,543) | 0% | `slvt_share` |
 | starting utilization | 52% within one point in the fixed core | 52.48% (8,704.5 um2 of cells) | 52.14% | `floorplan` |
 | outline, pins | release 1.2's | the same; the LEF's pins and outline match | | sign-off `frozen`, `make compare-lef-g1200` |
-| IR drop | at most 3% per rail | 1.34% VDD | 1.11% | sign-off |
+| IR drop | at most 3% per rail | 1.34% VDD | 1.11% VSS | sign-off |
 | DRC, LVS, routing | clean | pass, stock-rule markers only in the 343 of 625 windows read over nine draws; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-g1200` |
 | through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; every word of every bench run on the final netlist at 833 ps left 2 cycles later, unchanged | same | `through_bus` |
 | symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
@@ -131,12 +256,27 @@ it too:
   paths through the SRAMs, with each SRAM's lead, rest on the SRAM's
   typical-only view.
 
+### Building each part
+
 To build each part and release from a clean checkout:
 
+    make signoff-tall SIGNOFF_FLAGS=--release   # release 1.4, the tall derivative
     make signoff-g1200 SIGNOFF_FLAGS=--release  # release 1.3, the 1.2 GHz grade
     make signoff-eco2 SIGNOFF_FLAGS=--release   # release 1.2, the part of record
     make signoff-eco1 SIGNOFF_FLAGS=--release   # release 1.1
     make signoff SIGNOFF_FLAGS=--release        # release 1.0
+    make released-layout-g1200                  # the grade's layout, checked against its signed-off DEF
+
+`make signoff-tall` rebuilds releases 1.0, 1.1 and 1.2, checks that each DEF
+still has its signed-off SHA-256, builds the derivative's layout from the
+committed files, runs the sign-off of `signoff/shawville_cpe_tall.toml` and
+every own check on the derivative's layout (`make checks-tall`, which adds the
+spare check to the eight of the other releases), and fails if any of them
+fails. `make handoff-tall` and `make check-views-tall` then build and check its
+views in `build/handoff-tall/`, `make compare-lef-tall` tables its LEF against
+release 1.2's (after `make handoff-eco2`), and `make equivalence-tall` proves
+its routed netlist equal to the RTL it synthesizes. `SIGNOFF_JOBS=8` runs
+sign-off's checks eight at a time (the default is 4).
 
 `make signoff-g1200` builds the grade's layout from the committed files, runs
 the sign-off of `signoff/shawville_cpe_g1200.toml` and every own check on the
@@ -196,12 +336,12 @@ build and check release 1.2's views in `build/handoff-eco2/`.
 | setup | 941 ps at SS, 30 ps uncertainty, 5% OCV | +31.1 ps (func, SS) | +27.7 ps | sign-off |
 | hold | 10 ps uncertainty, at SS and FF | +25.6 ps at SS, +12.7 ps at FF, both modes | +39.2, +12.7 ps | sign-off |
 | SRAM clock lead (DR-10) | at least 45 ps at FF over the launching flip-flops | 55.8 to 69.4 ps at FF (45.7 ps or more over each SRAM's own), 96.9 to 116.4 ps at SS | 48.8 to 52.5 ps at FF | `make final-timing-eco2` |
-| SRAM input hold | no hold buffer on the 2,128 inputs | +34.5 ps at FF, none buffered | +26.8 ps | `make final-timing-eco2` |
+| SRAM input hold | no hold buffer on the 2,128 inputs | +34.5 ps at FF, none in series, but 259 behind a hold buffer ahead of an inverter, kept from release 1.0 | +26.8 ps | `make final-timing-eco2`, `make hold-buffers-tall` |
 | frozen layout | pins, pin order, outline, placement of every released cell | no change; 8 cells added, 0 removed, resized or moved | | sign-off `frozen` |
 | change size | goals derived from the change: at most 24 cells and 60 nets | 8 cells added, 32 nets routed again | | sign-off `goals` |
 | gate proof | the SRAM clock rises exactly with `access` (ER-7) | proved; two broken copies refuted | | `make prove-eco2`, `make prove-eco2-fault` |
 | clock-pin slew | under 60 ps at SS | 55.6 ps, worst of 15,433 tree pins; 30.2 ps at the SRAM pins, 21.6 ps at the gates | 55.5 ps of 15,417; 30.0 ps at the SRAM pins | `clock_slew`, `make final-timing-eco2` |
-| IR drop | at most 3% per rail | 1.11% VDD | 1.10% | sign-off |
+| IR drop | at most 3% per rail | 1.11% VSS, 1.07% VDD | 1.10% | sign-off |
 | DRC, LVS, routing | clean | pass, stock-rule markers only; 48 of the 57 windows that the change touches read over nine draws, the other 9 by the flow's deck over their tiles; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-eco2 drc-tiles-eco2` |
 | mean supply current | no limit | 93.4 mA | 123.4 mA | `make integration-figures-eco2` |
 | output hold | at SS and FF | +23.4 ps at FF (`s_axi_rdata[9]`) | +23.4 ps | sign-off |
@@ -408,12 +548,12 @@ release note, with the hand-off views and the known limits, is
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, units, floorplan, design review, verification, integration notes, release note, pictures |
-| `eco/` | releases 1.1 and 1.2: the RTL, model, case and bench patches, the design descriptions of the patched copies (the grade's too), and their make rules |
+| `eco/` | releases 1.1 and 1.2: the RTL, model, case and bench patches, the design descriptions of the patched copies (the grade's and the derivative's too), and their make rules |
 | `rtl/` | SystemVerilog, one module per file, listed in `rtl/files.f` |
 | `model/` | bit-exact reference model and its self-checks |
 | `tb/`, `tests/cases/` | top-level testbench, simulation models, generated bench cases and their generator, bad inputs of the own checks |
-| `constraints/` | SDC for the `func` and `shift` modes and for the layout; `constraints/g1200/` for the grade |
-| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, the ECO stages of releases 1.1 and 1.2, reports and pictures; `flow/g1200/` and `flow/g1200.mk` for the grade's flow variant, its Vt stage and its ECO stage |
+| `constraints/` | SDC for the `func` and `shift` modes and for the layout (the derivative's too); `constraints/g1200/` for the grade |
+| `flow/` | OpenROAD-flow-scripts settings and hooks, the ECO stage, the ECO stages of releases 1.1 and 1.2, reports and pictures; `flow/g1200/` and `flow/g1200.mk` for the grade's flow variant, its Vt stage and its ECO stage; `flow/tall/`, `flow/tall.mk` and `flow/tall_checks.mk` for the tall derivative's floorplan, spares, flow variant, ECO stage, checks and reports |
 | `formal/` | the formal job on the phase unit's result queue, and the proof of release 1.2's SRAM clock gate |
 | `scripts/` | the project's own checks of targets that sign-off does not measure, and the power breakdown of a sign-off run |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
@@ -488,6 +628,23 @@ integration figures against release 1.2's, `make power-breakdown-g1200`
 breaks its sign-off power down, and `make drc-windows-g1200` lists the DRC
 windows that its sign-off draws read (each draw made by `make
 g1200-drc-seedN`, the record run's folder given by `G1200_DRC_RECORD=`).
-`make picture picture-placement picture-congestion picture-eco1 picture-eco2 picture-g1200` draw the pictures in
+For the tall derivative, `make tall-test` runs the sign-off command's lock,
+design, bench, coverage and mutants on its copy (CI runs `make tall-ci`: lock,
+design, bench, then the placement with the constraint, floorplan and spare
+checks and `signoff run --early` on the placed DEF), `make tall-synth`, `make
+tall-place` and `make tall` build its synthesis, placement and layout, `make
+place-timing-tall`, `make final-timing-tall` and `make scan-en-timing-tall`
+report its slack by path class and port group, placed and final, with the SRAM
+clock leads and the `scan_en` paths on `clk`, `make hold-trace-tall` traces
+the through-bus inputs' hold through the estimates of the stages of releases
+1.3 and 1.4, `make hold-buffers-tall` counts hold buffers by class and the SRAM
+inputs behind one, `make pin-groups-tall` tables each pin group's edge, layer
+and extent, `make checks-tall` runs the own checks on it, `make
+tall-check-faults` shows the checks that the derivative added failing on bad
+inputs, `make integration-figures-tall` measures its integration figures
+against release 1.2's, `make power-breakdown-tall` breaks its sign-off power
+down, and `make drc-windows-tall` lists the DRC windows that its sign-off
+draws read (each draw made by `make tall-drc-seedN`).
+`make picture picture-placement picture-congestion picture-eco1 picture-eco2 picture-g1200 picture-tall picture-tall-placement picture-tall-congestion picture-tall-spares` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
