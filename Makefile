@@ -26,7 +26,7 @@ cases:
 
 # the test command of the README: lock, design description and bench, then coverage and mutants
 test: model-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/test
 
 # what CI runs on every landing
 ci: test check-faults ci-place check-floorplan

@@ -33,7 +33,7 @@ g1200-model-check: g1200-sources
 
 # what CI runs for the grade: lock, design and bench, then the early sign-off on the placed design
 g1200-ci: g1200-model-check
-	signoff run $(G1200_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/$(G1200_NAME)-ci
+	signoff run $(G1200_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/$(G1200_NAME)-ci
 	$(MAKE) --no-print-directory g1200-place
 	signoff run $(G1200_SIGNOFF_CONFIG) --early $(G1200_RESULTS)/3_place.def --out build/signoff/$(G1200_NAME)-early
 

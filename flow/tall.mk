@@ -34,7 +34,7 @@ tall-model-check: tall-sources
 # what CI runs for the derivative: lock, design and bench, its placement held to the constraints and the floorplan,
 # then the early sign-off on the placed design
 tall-ci: tall-model-check
-	signoff run $(TALL_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/$(TALL_NAME)-ci
+	signoff run $(TALL_SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out build/signoff/$(TALL_NAME)-ci
 	$(MAKE) --no-print-directory tall-place-checks
 	signoff run $(TALL_SIGNOFF_CONFIG) --early $(TALL_RESULTS)/3_place.def --out build/signoff/$(TALL_NAME)-early
 
