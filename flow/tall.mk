@@ -63,10 +63,12 @@ TALL_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(TALL_NAME)
 # Repair took a clock inverter (CKINVDCx20) as a repeater on the through bus, where release 1.0's bus stage, which
 # turns the bus's inverter pairs into buffers, finds none past it and stops.
 TALL_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL CKINVDC*
+# the placement repair's dont-use list; only the scan flip-flop trial changes it
+TALL_PLACE_DONT_USE = $(TALL_DONT_USE)
 TALL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/$(TALL_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_VARIANT=$(TALL_NAME) \
 	PROJECT_DIR=$(PROJECT_DIR) SYNTH_DIR=$(TALL_SYNTH_DIR) NUM_CORES=8 \
-	DONT_USE_CELLS="$(TALL_DONT_USE)" \
+	DONT_USE_CELLS="$(TALL_DONT_USE)" PLACE_DONT_USE_CELLS="$(TALL_PLACE_DONT_USE)" \
 	-o $(TALL_RESULTS)/1_2_yosys.v -o $(TALL_RESULTS)/1_2_yosys.sdc
 
 $(TALL_RESULTS)/1_2_yosys.v: $(TALL_SYNTH_DIR)/shawville_cpe.v constraints/flow.sdc
@@ -82,7 +84,7 @@ TALL_STAGE_INPUTS = 2_1_floorplan:flow/config.mk,$(TALL_CONFIG),flow/scan_swap.t
 	4_1_cts:flow/g1200/cts_prepare.tcl,flow/tall/cts_finish.tcl,flow/scan_reorder.tcl,flow/g1200/vt_swap.tcl,tools/tools.mk \
 	5_1_grt:flow/route_layers.tcl,flow/tall/grt_prepare.tcl,flow/bus_buffers.tcl,flow/tall/grt_finish.tcl,flow/g1200/vt_swap.tcl \
 	6_1_fill:flow/final_rc.tcl
-TALL_STAGE_SETTINGS = DONT_USE=$(TALL_DONT_USE)
+TALL_STAGE_SETTINGS = DONT_USE=$(TALL_DONT_USE) PLACE_DONT_USE=$(TALL_PLACE_DONT_USE)
 
 .PHONY: tall-stale-stages
 tall-stale-stages:
@@ -264,6 +266,44 @@ hold-trace-tall:
 			|| { tail -5 $(TALL_FINAL_REPORTS)/hold_trace_$${release}_extracted.log; exit 1; }; \
 		echo "$$release"; grep -h '^hold trace' $(TALL_FINAL_REPORTS)/hold_trace_$${release}_*.log; \
 	done
+
+# hold of the scan shift paths at FF on the extracted layouts of release 1.0, release 1.3 and the derivative
+.PHONY: shift-trace-tall
+shift-trace-tall:
+	mkdir -p $(TALL_FINAL_REPORTS)
+	for results in $(FINAL) $(G1200_FINAL) $(TALL_FINAL); do \
+		echo "== $$results"; \
+		TRACE_ODB=$$results/6_final.odb TRACE_SPEF=$$results/6_final.spef TRACE_SDC=$$results/6_final.sdc \
+			$(LAYOUT_SHELL) flow/tall/shift_trace.tcl > $(TALL_FINAL_REPORTS)/shift_trace.log 2>&1 \
+			|| { tail -5 $(TALL_FINAL_REPORTS)/shift_trace.log; exit 1; }; \
+		grep '^shift trace' $(TALL_FINAL_REPORTS)/shift_trace.log || exit 1; \
+	done > $(TALL_FINAL_REPORTS)/shift_trace.rpt
+	cat $(TALL_FINAL_REPORTS)/shift_trace.rpt
+
+# Trial: the placement repair may size the scan flip-flops and change their Vt, as release 1.0's did, in a flow
+# variant of its own. Its final timing at SS and FF, its hold buffers by class and its shift paths are reported; its
+# layout is no release.
+TALL_TRIAL_NAME = tall_flopvt
+TALL_TRIAL_FINAL = $(FLOW_DIR)/results/asap7/shawville_cpe/$(TALL_TRIAL_NAME)_eco
+TALL_TRIAL_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(TALL_TRIAL_NAME)_eco
+.PHONY: tall-trial-flop-vt
+tall-trial-flop-vt:
+	$(MAKE) --no-print-directory tall TALL_NAME=$(TALL_TRIAL_NAME) "TALL_PLACE_DONT_USE=$(filter-out SDF*,$(TALL_DONT_USE))"
+	mkdir -p $(TALL_TRIAL_REPORTS)
+	for corner in SS FF; do \
+		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_TRIAL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_TRIAL_FINAL)/6_final.spef \
+			REPORT_SDC=constraints/func.sdc $(LAYOUT_SHELL) flow/g1200/report_final.tcl \
+			> $(TALL_TRIAL_REPORTS)/final_$$corner.rpt 2>&1 || { tail -5 $(TALL_TRIAL_REPORTS)/final_$$corner.rpt; exit 1; }; \
+	done
+	REPORT_ODB=$(TALL_TRIAL_FINAL)/6_final.odb $(LAYOUT_SHELL) flow/report_hold_buffers.tcl 2>&1 | grep -v '^\[\|^$$' \
+		> $(TALL_TRIAL_REPORTS)/hold_buffers.rpt
+	TRACE_ODB=$(TALL_TRIAL_FINAL)/6_final.odb TRACE_SPEF=$(TALL_TRIAL_FINAL)/6_final.spef TRACE_SDC=$(TALL_TRIAL_FINAL)/6_final.sdc \
+		$(LAYOUT_SHELL) flow/tall/shift_trace.tcl > $(TALL_TRIAL_REPORTS)/shift_trace.log 2>&1 \
+		|| { tail -5 $(TALL_TRIAL_REPORTS)/shift_trace.log; exit 1; }
+	grep '^shift trace' $(TALL_TRIAL_REPORTS)/shift_trace.log > $(TALL_TRIAL_REPORTS)/shift_trace.rpt
+	grep -h '^eco' $(TALL_TRIAL_FINAL)/eco.log $(TALL_TRIAL_FINAL)/eco_scan_en.log
+	grep -h '^clk\|^axi_clk\|^corner' $(TALL_TRIAL_REPORTS)/final_SS.rpt $(TALL_TRIAL_REPORTS)/final_FF.rpt
+	cat $(TALL_TRIAL_REPORTS)/hold_buffers.rpt $(TALL_TRIAL_REPORTS)/shift_trace.rpt
 
 # one sign-off draw of the DRC windows with another seed on the derivative's layout, and the windows that the
 # record run and the seeds read

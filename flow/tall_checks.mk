@@ -15,7 +15,8 @@ TALL_BENCH_PERIOD = 0.941
 
 # Utilization and the placed design are read from the derivative's own flow results, and the final DEF of the
 # layout of record in a second session. The spare check reads the final database, which keeps the dont_touch
-# marks. The bench's through-bus word check runs on the final netlist, every run of the bench once.
+# marks. The bench's through-bus word check runs on the final netlist, every run of the bench once. The scan capture
+# loads the chains, captures once at the shift period and unloads, which takes the spare flip-flops' tied inputs.
 TALL_CHECKS = $(MAKE) --no-print-directory -f tools/checks.mk CHECK_RESULTS=$(TALL_LAYOUT) \
 	CHECK_BUS_NETLIST=$(TALL_LAYOUT)/6_final.v CHECK_CONFIG=$(TALL_CONFIG) \
 	CHECK_FLOORPLAN_DEF=$(TALL_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(TALL_RESULTS)/3_place.def \
@@ -30,7 +31,7 @@ checks-tall: tall-sources $(TALL_LAYOUT_PREREQUISITES)
 	@mkdir -p $(TALL_CHECK_BUILD)/fourstate
 	@{ sed 's|^|$(TALL_SOURCES)/|' $(TALL_SOURCES)/rtl/files.f; ls $(TALL_SOURCES)/tb/models/*.sv; } \
 	  > $(TALL_CHECK_BUILD)/fourstate/files.f
-	$(TALL_CHECKS) -k checks check-spares CHECK_BUILD=$(TALL_CHECK_BUILD)
+	$(TALL_CHECKS) -k checks check-spares check-scan-capture CHECK_BUILD=$(TALL_CHECK_BUILD)
 
 # CI's check of the placed design: floorplan and chains, which the stitch after global placement has made, and the
 # spread of the spare groups, from the database so that their dont_touch marks are read
@@ -126,8 +127,10 @@ integration-figures-tall:
 # Bad inputs of what the derivative added to the checks, each expected to fail with its own messages: the placed
 # design without the spare groups of the east strip, one with a spare gate of another threshold, a spare whose name
 # places it in no group and a spare flip-flop clocked from its tie cell, flow settings whose die or west strip
-# differs from the design's, and release 1.2's LEF with another outline, two pins swapped along the west edge, a pin
-# moved to another edge and a direction changed.
+# differs from the design's, release 1.2's LEF with another outline, two pins swapped along the west edge, a pin
+# moved to another edge and a direction changed, and the scan capture with scan_en held high inside the block.
+TALL_STUCK_CAPTURE_BENCH = scripts/scan_capture_tb.sv scripts/scan_en_shift_rule.sv \
+	tests/cases/checks/scan_en_stuck_at_shift.sv
 TALL_FAULTS = $(TALL_CHECK_BUILD)/faults
 TALL_FAULT_DEF = $(TALL_RESULTS)/3_place.def
 TALL_EAST_STRIP_BOX = 190 21 219.726 199.1
@@ -166,4 +169,6 @@ tall-check-faults:
 	  CHECK_CONFIG=$(TALL_FAULTS)/other_strip.mk,'strips: the west strip is 14.600 um$(comma) the flow settings give TALL_WEST_STRIP = 33.0'); \
 	$(call tall_fault,damaged_lef,python3 scripts/compare_lef.py --list-placement $(TALL_REFERENCE_LEF) $(TALL_FAULTS)/damaged.lef, \
 	  'fail: pin dr_valid: DIRECTION OUTPUT' 'fail: order on the west edge' 'fail: pin dr_ready: on the east edge'); \
+	$(call tall_fault,scan_en_stuck,$(TALL_CHECKS) check-scan-capture CHECK_BUILD=$(TALL_FAULTS)/scan_en_stuck \
+	  "CHECK_SCAN_CAPTURE_BENCH=$(TALL_STUCK_CAPTURE_BENCH)",'reads after the capture exactly what a shift gives'); \
 	exit $$failed

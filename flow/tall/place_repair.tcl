@@ -1,5 +1,7 @@
 # The detailed placement stage sets no dont-use list of its own, so it is set here. SLVT comes only from the Vt stage.
-set_dont_use $::env(DONT_USE_CELLS)
+# The list holds the scan flip-flops, which therefore keep the LVT of the swap; a trial gives this stage a list
+# without them (PLACE_DONT_USE_CELLS), as release 1.0's stage, which set none, left its repair free to size them.
+set_dont_use [expr {[info exists ::env(PLACE_DONT_USE_CELLS)] ? $::env(PLACE_DONT_USE_CELLS) : $::env(DONT_USE_CELLS)}]
 
 # setup repair on the placed design
 estimate_parasitics -placement
