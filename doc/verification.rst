@@ -274,5 +274,10 @@ from its tie cell.
 The derivative's layout times ``scan_en`` at the functional clock, as release
 1.2's does, so the shift rule of the grade does not apply to it. The rule's
 assertion is still bound into the flush bench, which holds ``scan_en`` high
-from the start, so it sees no change. The grade's scan capture simulation was
-not run on the derivative.
+from the start, so it sees no change. The grade's scan capture simulation
+was added to ``make checks-tall`` after the derivative's sign-off: on the
+layout of record it loads all 16 chains, captures once at the shift period
+and unloads, and 1,192 foretold bits match, 148 of them taken by the spare
+flip-flops from their tie cells. ``make tall-check-faults`` shows it failing
+with ``scan_en`` held high inside the block. It captures at the shift period
+only and, without delays, checks no timing.

@@ -33,5 +33,6 @@ tall-r1,release 1.4 derivative: first routed layout with CKINVDC barred and the 
 tall-route3,release 1.4 derivative: SRAM tap rule also holding 20 ps of SRAM input hold at FF; global route,4,70063,,20.3,0.0,,,,runs/tall.rst
 tall-route4,release 1.4 derivative: SRAM input nets held during the tree stage's repair; global route,4,67414,,21.0,0.0,,,,runs/tall.rst
 tall-route5,release 1.4 derivative: the placement repair's hold buffers taken out; global route,4,66747,,20.2,0.0,,4,,runs/tall.rst
-tall-record1,release 1.4 derivative: ECO stage judging the functional mode to 14 ps and Vt stage at 30 ps at global route; full sign-off with record (fc692cd), since replaced,4,67733,10297.9,37.7,0.0,11.7,4,0,runs/tall.rst
+tall-record1,"release 1.4 derivative: ECO stage judging the functional mode to 14 ps and Vt stage at 30 ps at global route; full sign-off with record (fc692cd), since replaced",4,67733,10297.9,37.7,0.0,11.7,4,0,runs/tall.rst
 tall,release 1.4 derivative: ECO stage's second round on the paths from scan_en with the layout's constraints; full sign-off with record,4,67826,10304.7,37.7,0.0,11.7,4,0,runs/tall.rst
+tall-trial-flopvt,"release 1.4 derivative trial: placement repair free to change the scan flip-flops' Vt, flow variant tall_flopvt, no release; final, by the flow's timer",4,,,10.5,0.0,13.7,,,runs/tall.rst

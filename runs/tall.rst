@@ -562,7 +562,93 @@ the derivative held 9,995 hold buffers after global route and 10,236 at the
 end. Both layouts built with release 1.3's tree stage
 carry about three times release 1.0's buffers on shift paths, although the
 chains are ordered by leaf as in release 1.0 (58 to 104 changes of leaf per
-``clk`` chain, ``scan_reorder.txt``). Why was not traced.
+``clk`` chain, ``scan_reorder.txt``). The cause was traced after the layout
+of record was signed off, below.
+
+Shift paths
+~~~~~~~~~~~
+
+``make shift-trace-tall`` (``flow/tall/shift_trace.tcl``, ``shift_trace.rpt``)
+times the ``SI`` of every scan flip-flop at FF on the extracted layouts of
+release 1.0, release 1.3 and the derivative: the capturing clock's late
+arrival less the launching clock's early one (with the derates and no
+common-path credit, so about 28 ps even on one leaf net), the data path from
+the launching output, the hold buffers on the worst path into each ``SI``, and
+whether both flip-flops hang on one leaf net. ``make tall-trial-flop-vt``
+adds the trial described below.
+
+.. list-table:: Shift paths at FF, extracted (``shift_trace.rpt``; the trial's in its own flow variant)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 ``eco``
+     - release 1.3 ``g1200_eco``
+     - derivative ``tall_eco``
+     - trial ``tall_flopvt_eco``
+   * - scan flip-flops, LVT / RVT
+     - 1,665 / 11,232
+     - 12,913 / 0
+     - 13,061 / 0
+     - 1,733 / 11,328
+   * - ``SI`` ends timed
+     - 12,881
+     - 12,897
+     - 13,045
+     - 13,045
+   * - on one leaf net with their launching flip-flop
+     - 11,626
+     - 11,642
+     - 11,907
+     - 11,897
+   * - capturing late less launching early, mean
+     - 29.4 ps
+     - 28.6 ps
+     - 28.3 ps
+     - 28.7 ps
+   * - ends with hold buffers, of them on one leaf net
+     - 1,128, 410
+     - 4,240, 3,246
+     - 3,700, 2,888
+     - 943, 468
+   * - buffers on the worst paths
+     - 1,433
+     - 4,811
+     - 3,957
+     - 1,018
+   * - hold at FF, mean and least
+     - 25.1, 13.1 ps
+     - 23.2, 13.1 ps
+     - 22.0, 13.4 ps
+     - 25.5, 14.1 ps
+
+The clocks do not differ: the arrivals are spread alike in all four layouts,
+and nine ends in ten share a leaf net with their launching flip-flop. The
+launching flip-flop does. Release 1.0's placement stage set no dont-use list,
+and its repair, which sizes all cells together for slack and area, turned
+11,232 of the 12,897 scan flip-flops from LVT to RVT: ``3_4_place_resized.odb``
+holds none in RVT and ``3_5_place_dp.odb`` 11,232. Release 1.3's and the
+derivative's placement stage sets the layout's dont-use list, to keep SLVT to
+the Vt stage, and that list holds ``SDF*``, so every scan flip-flop keeps the
+LVT of the swap. At FF an LVT ``SDFHx1``'s clock to ``QN`` is 6 to 8 ps shorter
+than an RVT one's (rising, at the Liberty's second input slew and its three
+lightest loads: 29.9, 32.6 and 37.2 ps against 36.2, 39.5 and 45.0 ps), its
+``SI`` hold requirement is within 3 ps of the RVT one's, and a shift path is
+little more than that arc and a short wire. On one leaf net, a quarter of the
+derivative's shift ends need buffers, against one in thirty in release 1.0.
+
+Trial (``make tall-trial-flop-vt``, flow variant ``tall_flopvt``): the
+derivative's flow with the placement repair given the dont-use list without
+``SDF*``, everything else unchanged. Its repair turned 11,328 scan flip-flops
+to RVT. The tree stage then inserted 5,523 hold buffers against 8,805, the ECO
+stage's two rounds 328 and 20 against 986 and 93, and the final layout holds
+5,896 hold buffers against 10,080, 1,068 of them on shift paths against 4,442
+(``report_hold_buffers.tcl``). The cost is setup: by the flow's timer the
+trial's worst ``clk`` setup at SS is +10.5 ps against the layout of record's
++24.3 ps (sign-off read +37.7 ps on the latter), and hold at FF is +13.7 ps
+against +10.4 ps. The trial's layout was neither signed off nor read by DRC.
+The layout of record keeps its LVT flip-flops; taking the trial's placement
+repair would need a new layout, sign-off and DRC read, and a choice between
+some 14 ps of setup at SS and about 4,200 buffers.
 
 Spares
 ------
@@ -999,6 +1085,17 @@ The own checks all passed on the layout of record (``make checks-tall``)::
   CHECK fourstate PASS 12 controls known for 389 cycles from reset
   CHECK spares PASS 74 groups, 1036 cells, 143.50 um2; 66766 logic cells, the farthest input179 at 1.32 226.40, 19.58 um from spare_g09 (limit 20 um)
 
+After the sign-off, ``make checks-tall`` gained release 1.3's scan capture
+(``scripts/scan_capture_tb.sv``), which loads all 16 chains, captures once at
+the shift period and unloads. It passes on the layout of record; the 148 bits
+foretold from tie cells are the spare flip-flops', whose inputs are tied::
+
+  CHECK scan_capture PASS chains 16 chains of 448 to 841 flip-flops, capture foretold for 1192 (522 from ports, 522 from flip-flops, 148 from tie cells), not for 11615 behind gates and 254 behind logic; simulation capture at 10000 ps, scan_en changed twice, 1192 foretold bits compared, every chain reads 214 or more bits unlike a shift; 699 bits shifted before and 683 after
+
+``make tall-check-faults`` shows it failing with ``scan_en`` held high inside
+the block. The clean sign-off run of ``9fec5e5`` ran the nine checks above
+without it.
+
 The through-bus check found all 520 bits passing through two flip-flops with
 buffers only, and every word of the twelve bench runs on the final netlist at
 0.941 ns left after 2 cycles. ``make equivalence-tall`` proves the routed
@@ -1108,8 +1205,10 @@ What failed or went unchecked
   apart: on the earlier layout the ECO stage read +2.2 ps and the integration
   figures +4.8 ps, and on the layout of record ``scan_en.rpt`` reads +18.7 ps
   and the integration figures +16.1 ps. The gap was not traced.
-- The shift paths carry 4,442 hold buffers, three times release 1.0's, and the
-  cause was not traced.
+- The shift paths carry 4,442 hold buffers, three times release 1.0's. The
+  cause, traced after sign-off, is the scan flip-flops' LVT (Shift paths,
+  above); the trial that frees their Vt at placement cut the buffers to 1,068
+  but lost some 14 ps of setup at SS, and its layout was not signed off.
 - The global route's setup-only repair still padded 244 ends for hold with 196
   buffers. The gap between the global route's clock estimate and the
   extraction, which caused release 1.3's surplus, is worked around, not
@@ -1122,8 +1221,11 @@ What failed or went unchecked
   of the derotator's multipliers) rest on 20,000 random cycles, not a proof.
   ``make equivalence-tall`` proves the routed netlist equal to the RTL as
   synthesized.
-- The scan capture simulation of release 1.3 was not run on the derivative, so
-  no capture through the spare flip-flops or at speed was simulated.
+- The scan capture simulation of release 1.3 was added to ``make
+  checks-tall`` after the sign-off and passes on the layout of record,
+  through the spare flip-flops too; it captures at the shift period only, and
+  as a zero-delay simulation it checks no timing. The clean sign-off run did
+  not include it.
 - Every path through an SRAM, and so each SRAM's lead, rests on the SRAM's
   typical-only view, with the 10% derate, and is an estimate.
 - The position figures of the estimator and the strips' congestion were read

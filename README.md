@@ -108,7 +108,7 @@ and the grid of the DRC window report, which builds nothing.
 | IR drop | at most 3% per rail | 1.13% VSS, 1.09% VDD | 1.11% VSS, 1.07% VDD | sign-off |
 | DRC, LVS, routing | clean | pass, stock-rule markers only in the 313 of 616 windows read over nine draws; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-tall` |
 | through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; every word of every bench run on the final netlist left 2 cycles later, unchanged | same | `through_bus` |
-| scan | 16 chains within 5%, spares in | 15 chains of 840 to 841 on `clk`, one of 448 on `axi_clk`; all 148 spare flip-flops on chains; flush passes | 829 to 846 | `floorplan`, `scan_flush` |
+| scan | 16 chains within 5%, spares in | 15 chains of 840 to 841 on `clk`, one of 448 on `axi_clk`; all 148 spare flip-flops on chains; flush passes; capture at the shift period passes, 1,192 foretold bits, 148 of them the spare flip-flops' (run after the sign-off) | 829 to 846 | `floorplan`, `scan_flush`, `scan_capture` |
 | symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
 | power | at most 70 mW on the workload (release 1.2's goal) | 67.62 mW | 65.39 mW | sign-off |
 | mean supply current | no limit | 96.6 mA | 93.4 mA | `make integration-figures-tall` |
@@ -149,8 +149,14 @@ for it too:
 - The setup-only repair at global route still pads 244 ends for hold (196
   buffers), against 2,694 in release 1.3, and the ECO stage adds 986 and 93
   more on the extracted layout in its two rounds. Shift paths take 4,442 hold
-  buffers, against 1,514 in release 1.0, for a cause not traced
-  (`runs/tall.rst`).
+  buffers, against 1,514 in release 1.0, because the derivative's scan
+  flip-flops are all LVT: release 1.0's placement repair, which had no
+  dont-use list, turned 11,232 of them to RVT, whose clock to output is 6 to
+  8 ps longer at FF. A trial that lets the derivative's placement repair do
+  the same (`make tall-trial-flop-vt`) left 1,068 buffers on shift paths and
+  5,896 in all, against 10,080, but +10.5 ps of setup at SS by the flow's
+  timer against +24.3 ps; it was not signed off, and the layout of record is
+  unchanged (`runs/tall.rst`, Shift paths).
 - Releases 1.0 to 1.3 have no spare cells, so a metal-only fix is possible on
   the derivative alone.
 
@@ -271,7 +277,8 @@ To build each part and release from a clean checkout:
 still has its signed-off SHA-256, builds the derivative's layout from the
 committed files, runs the sign-off of `signoff/shawville_cpe_tall.toml` and
 every own check on the derivative's layout (`make checks-tall`, which adds the
-spare check to the eight of the other releases), and fails if any of them
+spare check and, since the sign-off, release 1.3's scan capture to the eight
+of the other releases), and fails if any of them
 fails. `make handoff-tall` and `make check-views-tall` then build and check its
 views in `build/handoff-tall/`, `make compare-lef-tall` tables its LEF against
 release 1.2's (after `make handoff-eco2`), and `make equivalence-tall` proves
