@@ -5,9 +5,10 @@ on the square die, 22 by 28 on the tall derivative's), with whole cells at its e
 highest. The markers come from the run's violations.txt.
 
 With --touched, a file of "column row" lines (flow/change_windows.tcl), it also says which of those windows each
-run read and which no run read.
+run read and which no run read. With --macros, a DEF and the LEF of its macros, it counts the windows that no run
+read by whether they lie wholly or partly over a placed macro.
 
-usage: drc_windows.py [--touched WINDOWS] DRC_FOLDER [DRC_FOLDER ...]
+usage: drc_windows.py [--touched WINDOWS] [--macros DEF LEF] DRC_FOLDER [DRC_FOLDER ...]
 """
 import collections
 import glob
@@ -78,14 +79,55 @@ def touched_windows(path):
     return found
 
 
+def macro_boxes(def_path, lef_path):
+    """(x0, y0, x1, y1) in um of every component of the DEF whose master is a macro of the LEF."""
+    sizes = {}
+    name = None
+    with open(lef_path) as lef:
+        for line in lef:
+            fields = line.split()
+            if fields[:1] == ["MACRO"] and len(fields) > 1:
+                name = fields[1]
+            elif fields[:1] == ["SIZE"] and name is not None:
+                sizes[name] = (float(fields[1]), float(fields[3]))
+    if not sizes:
+        raise SystemExit(f"{lef_path}: no macro sizes")
+    units = None
+    boxes = []
+    with open(def_path) as design:
+        for line in design:
+            fields = line.replace("(", " ").replace(")", " ").split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(fields[3])
+            elif len(fields) > 2 and fields[0] == "-" and fields[2] in sizes and ("FIXED" in fields or "PLACED" in fields):
+                if units is None:
+                    raise SystemExit(f"{def_path}: components before UNITS")
+                at = fields.index("FIXED") if "FIXED" in fields else fields.index("PLACED")
+                x, y, orient = float(fields[at + 1]) / units, float(fields[at + 2]) / units, fields[at + 3]
+                width, height = sizes[fields[2]]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                boxes.append((x, y, x + width, y + height))
+    if not boxes:
+        raise SystemExit(f"{def_path}: no placed macro of {lef_path}")
+    return boxes
+
+
 def main():
     arguments = sys.argv[1:]
     touched = None
-    if arguments[:1] == ["--touched"]:
-        if len(arguments) < 2:
-            raise SystemExit(__doc__)
-        touched = touched_windows(arguments[1])
-        arguments = arguments[2:]
+    macros = None
+    while arguments[:1] in (["--touched"], ["--macros"]):
+        if arguments[0] == "--touched":
+            if len(arguments) < 2:
+                raise SystemExit(__doc__)
+            touched = touched_windows(arguments[1])
+            arguments = arguments[2:]
+        else:
+            if len(arguments) < 3:
+                raise SystemExit(__doc__)
+            macros = macro_boxes(arguments[1], arguments[2])
+            arguments = arguments[3:]
     folders = arguments
     if not folders:
         raise SystemExit(__doc__)
@@ -110,6 +152,20 @@ def main():
     if touched is not None:
         unread = sorted(touched - union)
         print(f"touched windows read by no run: {len(unread)} of {len(touched)}: " + " ".join(f"{c},{r}" for c, r in unread))
+    if macros is not None:
+        whole = partly = 0
+        for column in range(columns):
+            for row in range(rows):
+                if (column, row) in union:
+                    continue
+                x0, y0, x1, y1 = column * WINDOW, row * WINDOW, (column + 1) * WINDOW, (row + 1) * WINDOW
+                if any(a <= x0 and x1 <= c and b <= y0 and y1 <= d for a, b, c, d in macros):
+                    whole += 1
+                elif any(min(x1, c) > max(x0, a) and min(y1, d) > max(y0, b) for a, b, c, d in macros):
+                    partly += 1
+        unread = columns * rows - len(union)
+        print(f"windows read by no run: {unread}, {whole} wholly over one of {len(macros)} macros, {partly} partly, "
+              f"{unread - whole - partly} clear of them")
     lines = [''.join('#' if (column, row) in union else '.' for column in range(columns)) for row in reversed(range(rows))]
     print("\n".join(lines))
 

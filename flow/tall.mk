@@ -307,14 +307,15 @@ tall-trial-flop-vt:
 
 # one sign-off draw of the DRC windows with another seed on the derivative's layout, and the windows that the
 # record run and the seeds read
-TALL_DRC_SEEDS = 2 3 4 5 6 7 8 9
+TALL_DRC_SEEDS = 2 3 4 5 6 7 8 9 10 11
 TALL_DRC_RECORD ?= build/signoff/shawville_cpe_tall
 tall-drc-seed%:
 	signoff run $(TALL_SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out build/signoff/$(TALL_NAME)-drc-seed$*
 
 .PHONY: drc-windows-tall
 drc-windows-tall:
-	$${PYTHON_EXE:-python3} flow/drc_windows.py $(TALL_DRC_RECORD)/drc \
+	$${PYTHON_EXE:-python3} flow/drc_windows.py --macros $(TALL_FINAL)/6_final.def $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef \
+		$(TALL_DRC_RECORD)/drc \
 		$(foreach seed,$(TALL_DRC_SEEDS),build/signoff/$(TALL_NAME)-drc-seed$(seed)/drc)
 
 # map of the spare groups on the layout of record

@@ -1145,46 +1145,51 @@ The die is laid out anew, so its DRC was read with sign-off's own draws, as
 release 1.3's was. Each draw reads 124 of the die's 616 windows of 10 um
 (22 by 28). The record run and eight more draws with seeds 2 to 9
 (``make tall-drc-seedN``, one ``signoff run --only drc --seed N`` each) read
-313 of the 616 windows between them (``make drc-windows-tall``). Every draw
-passed sign-off's ``drc`` check, with markers in the same 13 rules that the
-stock blocks break too (GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3,
-M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and
-V7.M8.AUX.2), 47,199 to 48,981 markers a draw. The script places each window
+313 of the 616 windows between them; two more draws after the sign-off, seeds
+10 and 11, raised that to 332 (``make drc-windows-tall``). Every draw passed
+sign-off's ``drc`` check, with markers in the same 13 rules that the stock
+blocks break too (GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4,
+M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and
+V7.M8.AUX.2), 47,199 to 50,726 markers a draw. The script places each window
 file by the shapes in it, and 2 to 6 files of a draw fall on a neighbour's
 window, so the count of windows read is a lower bound. The map shows the
-windows read, north at the top::
+windows read over the eleven draws, north at the top::
 
   ......................
-  ..###.###.#########..#
-  .#......#...#.#.......
+  .########.#########.##
+  .#......#...#.#...#...
   #####.................
   ######.........#......
   ################..#...
   #.####.###############
   ##################.###
-  ##...#.......###...###
+  ##...##......###...###
   ##...###.#...###..####
-  ##....#......##....###
+  ##....##.....##....###
   ....####....###....###
-  ##...##......###....##
+  ###.###......###...###
   ##..####.....###...###
-  ##...###....####...###
+  ##...###....####..####
   ##..###...#..###...###
   ######################
   ##...##....#.###..####
-  ##..###.##..###....###
+  ##..###.##..####...###
   #...###.....####..####
   #...###....#..##..####
+  #...###......###...###
+  .#..####.....####..###
+  ....####.....##.....##
   #....##......###...###
-  ....####.....####..###
-  ....###......##......#
-  .....##......###....##
-  ......#..##..##.......
-  .#.#.##.#####......#..
+  ....#.#..##..##.......
+  .#.#.########......#..
   ###################..#
 
-303 windows were read by no draw. The draws pick their windows by seed, and
-no further draw was run for them.
+284 windows were read by no draw. 109 of them lie wholly over an SRAM and 70
+partly (``make drc-windows-tall``, from the SRAMs' placements in the final
+DEF); the other 105 are in the
+strips and channels. Each of seeds 10 and 11 added about ten windows, so the
+draws pick their windows by seed and more of them would read the rest slowly;
+no further draw was run.
 
 What failed or went unchecked
 -----------------------------
@@ -1215,8 +1220,9 @@ What failed or went unchecked
   removed.
 - Global routing leaves 4 gcell edges one track over capacity. Detailed
   routing cleared them (0 violations), so no fix was tried.
-- Sign-off's DRC reads 124 of the die's 616 windows in one draw; nine draws
-  read 313, and 303 were read by no draw.
+- Sign-off's DRC reads 124 of the die's 616 windows in one draw; the nine
+  draws of the sign-off read 313, two more after it 332, and 284 were read by
+  no draw, 105 of them in the strips and channels.
 - Sign-off's ``rtl`` check passed, but 336 of its 41,687 compare points (bits
   of the derotator's multipliers) rest on 20,000 random cycles, not a proof.
   ``make equivalence-tall`` proves the routed netlist equal to the RTL as

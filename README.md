@@ -106,7 +106,7 @@ and the grid of the DRC window report, which builds nothing.
 | ports, pin order | release 1.2's | the same; the LEF differs in outline and pin positions only, with SLVT implant obstructions | | sign-off `frozen`, `make compare-lef-tall` |
 | spares | a group within about 20 um of every logic region | 74 groups, 1,036 cells, 143.5 um2; farthest logic cell 19.58 um from its group | none | `spares` |
 | IR drop | at most 3% per rail | 1.13% VSS, 1.09% VDD | 1.11% VSS, 1.07% VDD | sign-off |
-| DRC, LVS, routing | clean | pass, stock-rule markers only in the 313 of 616 windows read over nine draws; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-tall` |
+| DRC, LVS, routing | clean | pass, stock-rule markers only in the 313 of 616 windows read over the sign-off's nine draws, 332 with two more draws after it; LVS pass; 0 router violations | pass | sign-off, `make drc-windows-tall` |
 | through bus | exactly 2 cycles, no logic | buffers only on 520 of 520 bits; every word of every bench run on the final netlist left 2 cycles later, unchanged | same | `through_bus` |
 | scan | 16 chains within 5%, spares in | 15 chains of 840 to 841 on `clk`, one of 448 on `axi_clk`; all 148 spare flip-flops on chains; flush passes; capture at the shift period passes, 1,192 foretold bits, 148 of them the spare flip-flops' (run after the sign-off) | 829 to 846 | `floorplan`, `scan_flush`, `scan_capture` |
 | symbol throughput, PTRS latency | at most 1,584 and 52 cycles | 792 and 32 cycles | same | bench `workload` |
@@ -137,8 +137,10 @@ for it too:
 
 - Global routing leaves 4 gcell edges one track over their adjusted capacity,
   on M6 over the SRAMs' read data, which detailed routing clears.
-- Sign-off's DRC reads 124 of the die's 616 windows in each draw; nine draws
-  on the derivative's layout read 313 of them, and 303 were read by no draw.
+- Sign-off's DRC reads 124 of the die's 616 windows in each draw; the nine
+  draws of the sign-off read 313 of them and two more draws after it 332.
+  284 were read by no draw: 109 wholly over an SRAM, 70 partly, and 105 in
+  the strips and channels.
 - The farthest logic cell is 19.58 um from a spare group, within the 20 um of
   the spare check by 0.42 um. It is an input buffer by the west pins in the
   north strip, and more cells there could take it over the limit.
