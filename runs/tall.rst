@@ -1186,10 +1186,9 @@ windows read over the eleven draws, north at the top::
 
 284 windows were read by no draw. 109 of them lie wholly over an SRAM and 70
 partly (``make drc-windows-tall``, from the SRAMs' placements in the final
-DEF); the other 105 are in the
-strips and channels. Each of seeds 10 and 11 added about ten windows, so the
-draws pick their windows by seed and more of them would read the rest slowly;
-no further draw was run.
+DEF); the other 105 are in the strips and channels. Seeds 10 and 11 added 19
+windows between them, so more draws would read the rest slowly; no further
+draw was run.
 
 What failed or went unchecked
 -----------------------------
