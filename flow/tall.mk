@@ -332,7 +332,8 @@ pin-groups-tall:
 	python3 scripts/pin_groups.py $(TALL_FINAL)/6_final.def
 	python3 scripts/pin_groups.py $(ECO2)/6_final.def
 
-# scan_en on clk with its 380 ps budget, placed and final, at SS and FF (ER-17)
+# scan_en on clk with its 380 ps budget, placed and final, at SS and FF (ER-17); the final layout also with the
+# constraints read before the parasitics, as the ECO stage and the integration figures read them
 .PHONY: scan-en-timing-tall
 scan-en-timing-tall:
 	mkdir -p $(TALL_FINAL_REPORTS)
@@ -341,4 +342,7 @@ scan-en-timing-tall:
 			$(LAYOUT_SHELL) flow/tall/report_scan_en.tcl 2>&1 | grep '^scan_en\|rror' | sed 's/^/placed /'; \
 		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_FINAL)/6_final.spef \
 			REPORT_SDC=constraints/flow.sdc $(LAYOUT_SHELL) flow/tall/report_scan_en.tcl 2>&1 | grep '^scan_en\|rror' | sed 's/^/final /'; \
+		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_FINAL)/6_final.spef REPORT_SDC_FIRST=1 \
+			REPORT_SDC=constraints/flow.sdc $(LAYOUT_SHELL) flow/tall/report_scan_en.tcl 2>&1 | grep '^scan_en\|rror' \
+			| sed 's/^/final, constraints read first, /'; \
 	done | tee $(TALL_FINAL_REPORTS)/scan_en.rpt

@@ -12,17 +12,21 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram7_256x256.lib
 read_db $::env(REPORT_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Constraints after the parasitics, since the budgets refer to the register whose clock arrives nearest the mean
+# when the SDC is read. REPORT_SDC_FIRST reads them before, as the ECO stage and the integration figures do, which
+# can pick another reference register.
+set built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$built} { set ::clock_tree_built 1 }
+set sdc_first [info exists ::env(REPORT_SDC_FIRST)]
+if {$sdc_first} { read_sdc $::env(REPORT_SDC) }
 if {[info exists ::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
 } else {
     estimate_parasitics -placement
 }
-
-# constraints after the parasitics, since the budgets refer to the mean clock arrival once a tree is built
-set built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
-if {$built} { set ::clock_tree_built 1 }
-read_sdc $::env(REPORT_SDC)
+if {!$sdc_first} { read_sdc $::env(REPORT_SDC) }
 if {$built} { set_propagated_clock [all_clocks] }
+puts "scan_en $::env(REPORT_CORNER) budget reference [expr {$built ? [get_full_name [lindex $core end]] : {none before the tree}}]"
 
 proc report_ends {label ends} {
     foreach delay {max min} {
