@@ -1208,7 +1208,18 @@ What failed or went unchecked
 - The three sessions that time ``scan_en`` read its hold at FF a few ps
   apart: on the earlier layout the ECO stage read +2.2 ps and the integration
   figures +4.8 ps, and on the layout of record ``scan_en.rpt`` reads +18.7 ps
-  and the integration figures +16.1 ps. The gap was not traced.
+  and the integration figures +16.1 ps. Traced after the sign-off: the
+  layout's constraints refer the budgets to the register whose clock arrives
+  nearest the mean when the SDC is read, and ``scan_en.rpt`` reads the SDC
+  after the SPEF, where the integration figures and the ECO stage read it
+  before. At FF the first takes
+  ``u_derotator.layer_cosine[0][5]$_DFF_P_/CLK`` and gives +18.7 ps, and read
+  the other way the same session takes
+  ``u_derotator.operand_data[80]$_DFF_P_/CLK`` and gives +16.1 ps, the
+  integration figures' value, on the same path (``make
+  scan-en-timing-tall``, lines ``constraints read first``). The ECO stage
+  loads both corners, so its choice also weighs the SS arrivals; that part
+  was not rerun. The top should take the lower reading, +16.1 ps.
 - The shift paths carry 4,442 hold buffers, three times release 1.0's. The
   cause, traced after sign-off, is the scan flip-flops' LVT (Shift paths,
   above); the trial that frees their Vt at placement cut the buffers to 1,068

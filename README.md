@@ -145,9 +145,12 @@ for it too:
   the spare check by 0.42 um. It is an input buffer by the west pins in the
   north strip, and more cells there could take it over the limit.
 - `scan_en` keeps +18.7 ps of hold at FF under the layout's constraints,
-  against release 1.0's +32.3 ps. Sign-off's modes hold `scan_en` still, so
-  only the flow's timer reads these paths; the ECO stage needed a second round
-  for them (`runs/tall.rst`).
+  against release 1.0's +32.3 ps, and +16.1 ps when the constraints are read
+  before the parasitics, as the integration figures read them, since the
+  budgets' reference register is then another one; the top should take the
+  lower. Sign-off's modes hold `scan_en` still, so only the flow's timer reads
+  these paths; the ECO stage needed a second round for them
+  (`runs/tall.rst`).
 - The setup-only repair at global route still pads 244 ends for hold (196
   buffers), against 2,694 in release 1.3, and the ECO stage adds 986 and 93
   more on the extracted layout in its two rounds. Shift paths take 4,442 hold
