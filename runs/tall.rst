@@ -1015,6 +1015,14 @@ released-layout-g1200`` found the grade's DEF with its signed-off SHA-256,
 and the derivative's hand-off, view check, LEF comparison and equivalence
 check passed.
 
+After the shift trace, the trial's switch in the placement script and the
+scan capture were committed, a clean checkout of ``1d9447d`` ran ``make
+signoff-tall SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`` again with ``build/``
+empty: releases 1.0, 1.1 and 1.2 rebuilt to the same SHA-256, the derivative's
+DEF came out byte for byte as recorded (``5f5608bdf01d...``), and sign-off
+gave SIGNOFF PASS (30 passed, 4 not applicable, the record check 18 of 18),
+with all ten own checks passing, the scan capture among them, in 52 minutes.
+
 This record replaces that of commit ``fc692cd`` (``tall-record1``), which
 read the earlier layout (DEF SHA-256 ``72b4a876eb13...``) and gave SIGNOFF
 PASS with the same 29 checks, +37.7 ps of setup, +11.7 ps of hold and

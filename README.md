@@ -41,7 +41,7 @@ same function, ports, registers and modes:
 |---|---|---|---|---|
 | release 1.2 | 941 and 1,882 ps | 245.376 x 245.430 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-eco2`, clean checkout of `41028af`, again of `ef9c043` and `9fec5e5` |
 | 1.2 GHz grade | 833 and 1,666 ps | the same | SIGNOFF PASS under the release bars, 30 passed | `make signoff-g1200`, clean checkout of `a7fa77d`, again of `9fec5e5` |
-| tall derivative | 941 and 1,882 ps | 219.726 x 274.050 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-tall`, clean checkout of `9fec5e5` |
+| tall derivative | 941 and 1,882 ps | 219.726 x 274.050 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-tall`, clean checkout of `9fec5e5`, again of `1d9447d` |
 
 ### The tall derivative
 
@@ -85,8 +85,16 @@ SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4`, run beside it, gave SIGNOFF PASS for
 release 1.2 again (30 passed, 4 not applicable), with its own checks passing,
 in 70 minutes; and `make handoff-tall`, `make check-views-tall`, `make
 handoff-eco2`, `make compare-lef-tall` and `make equivalence-tall` passed as
-written here. The commits after `9fec5e5` change documents, the tools notes
-and the grid of the DRC window report, which builds nothing.
+written here. The commits after `9fec5e5` change documents, the tools notes,
+the DRC window report, CI's step summary, the shift-path trace, the
+`scan_en` report, a trial in a flow variant of its own, a switch in the
+derivative's placement script that only the trial sets, and the scan capture,
+which `make checks-tall` now runs. A clean checkout of `1d9447d`, which holds
+all of these but the later changes to the DRC window and `scan_en` reports,
+gave SIGNOFF PASS again with `make signoff-tall
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` (30 passed, 4 not applicable, the
+record check 18 of 18), the derivative's DEF byte for byte as recorded and
+all ten own checks passing, in 52 minutes.
 
 | target | specification | derivative | release 1.2 | source |
 |---|---|---|---|---|
