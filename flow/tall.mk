@@ -294,6 +294,9 @@ tall-trial-flop-vt:
 		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_TRIAL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_TRIAL_FINAL)/6_final.spef \
 			REPORT_SDC=constraints/func.sdc $(LAYOUT_SHELL) flow/g1200/report_final.tcl \
 			> $(TALL_TRIAL_REPORTS)/final_$$corner.rpt 2>&1 || { tail -5 $(TALL_TRIAL_REPORTS)/final_$$corner.rpt; exit 1; }; \
+		REPORT_CORNER=$$corner REPORT_ODB=$(TALL_TRIAL_FINAL)/6_final.odb REPORT_SPEF=$(TALL_TRIAL_FINAL)/6_final.spef \
+			REPORT_SDC=constraints/func.sdc $(LAYOUT_SHELL) flow/g1200/report_classes.tcl \
+			> $(TALL_TRIAL_REPORTS)/classes_func_$$corner.rpt 2>&1 || { tail -5 $(TALL_TRIAL_REPORTS)/classes_func_$$corner.rpt; exit 1; }; \
 	done
 	REPORT_ODB=$(TALL_TRIAL_FINAL)/6_final.odb $(LAYOUT_SHELL) flow/report_hold_buffers.tcl 2>&1 | grep -v '^\[\|^$$' \
 		> $(TALL_TRIAL_REPORTS)/hold_buffers.rpt
