@@ -649,7 +649,8 @@ against +10.4 ps. The worst setup end is the same in both, the vector
 CORDIC's ``g_stage[1]`` ``stage_z[15]``, with 779.1 ps of cell delay against
 767.6 ps, and the accumulator loop keeps +46.7 ps against +67.3 ps
 (``classes_func_SS.rpt`` of the trial, ``classes_tall_eco_func_SS.rpt``): an
-RVT flip-flop's slower clock to output comes out of every path it launches. The trial's layout was neither signed off nor read by DRC.
+RVT flip-flop's slower clock to output comes out of the slack of every
+path it launches. The trial's layout was neither signed off nor read by DRC.
 The layout of record keeps its LVT flip-flops; taking the trial's placement
 repair would need a new layout, sign-off and DRC read, and a choice between
 some 14 ps of setup at SS and about 4,200 buffers.
