@@ -135,8 +135,11 @@ def main():
     union = set()
     for folder in folders:
         if die is None:
+            files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+            if not files:
+                raise SystemExit(f"{folder}: no window files")
             layout = db.Layout()
-            layout.read(sorted(glob.glob(os.path.join(folder, "window*.gds")))[0])
+            layout.read(files[0])
             die = layout.top_cell().dbbox()
         count, found = windows(folder, die)
         union |= found
