@@ -86,7 +86,15 @@ stands as an open weakness.
   property-directed reachability had started its frames over 15 times and
   reached frame 19 at most. A bounded search found no write within 45 cycles of
   reset, which is no proof. The same job on a copy whose queue is pushed with
-  every result fails its property at step 31 (``make prove-fault``). The
+  every result fails a property of the queue (``make prove-fault``): on an
+  idle machine ``never_written`` at step 31. The job solves the three
+  properties on an anytime schedule that gives each a share of clock time,
+  so on a loaded machine ``never_written`` can time out first and
+  ``always_empty`` be reported at a later step: 3 of 30 jobs run side by side
+  on 15 cores reported it at steps 45, 46 and 51, and CI once at step 43.
+  Since any of the three failing refutes the copy, the check takes any of
+  them and prints which. With the edit made neutral (the same expression in
+  extra brackets) and a limit of 120 s, the check fails, undecided. The
   queue was kept because the phase unit's own reasoning allows two waiting
   results.
 * Extra loads of the phase unit's resolve registers always happen before they

@@ -86,7 +86,9 @@ release 1.2 again (30 passed, 4 not applicable), with its own checks passing,
 in 70 minutes; and `make handoff-tall`, `make check-views-tall`, `make
 handoff-eco2`, `make compare-lef-tall` and `make equivalence-tall` passed as
 written here. The commits after `9fec5e5` change documents, the tools notes,
-the DRC window report, CI's step summary, the shift-path trace, the
+the DRC window report, CI's step summary, the formal check on a broken result
+queue (which now takes a failure of any of the queue's three properties, see
+`doc/verification.rst`), the shift-path trace, the
 `scan_en` report, a trial in a flow variant of its own, a switch in the
 derivative's placement script that only the trial sets, and the scan capture,
 which `make checks-tall` now runs. A clean checkout of `1d9447d`, which holds
