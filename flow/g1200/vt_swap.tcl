@@ -1,4 +1,4 @@
-foreach {name default} {stage place budget 0.28 margin 5.0 hold_margin 10.0 rounds 50} {
+foreach {name default} {stage place budget 0.28 margin 5.0 hold_margin 10.0 rounds 50 scan_en_multicycle 1} {
     if {![info exists ::vt_swap_$name]} { set ::vt_swap_$name $default }
 }
 set stage $::vt_swap_stage
@@ -185,10 +185,13 @@ for {set round 1} {$round <= $::vt_swap_rounds} {incr round} {
         set stop "no endpoint below the margin"
         break
     }
-    foreach entry $ranked {
-        set start [get_property [lindex $entry 2] startpoint]
-        if {[get_full_name $start] eq "scan_en"} {
-            error "vt swap $stage: [lindex $entry 1] starts at scan_en, so the layout's multicycle for scan_en is missing"
+    # only where the layout's constraints give scan_en a multicycle (the grade); elsewhere its paths are swapped too
+    if {$::vt_swap_scan_en_multicycle} {
+        foreach entry $ranked {
+            set start [get_property [lindex $entry 2] startpoint]
+            if {[get_full_name $start] eq "scan_en"} {
+                error "vt swap $stage: [lindex $entry 1] starts at scan_en, so the layout's multicycle for scan_en is missing"
+            }
         }
     }
 

@@ -22,4 +22,6 @@ estimate_parasitics -placement
 set ::vt_swap_stage place
 set ::vt_swap_budget 0.28
 set ::vt_swap_margin 10
+# scan_en is timed on clk with its budget, without the grade's multicycle
+set ::vt_swap_scan_en_multicycle 0
 source [file join [file dirname [info script]] .. g1200 vt_swap.tcl]
