@@ -532,7 +532,14 @@ and the clock pins. The west strip still had room and routes (on the placed
 design its cells cover about a third of its area, and no gcell of it is over
 capacity at global route), and the accumulator loop kept +76.4 ps of setup at
 SS with 9.7 ps of wire. The plan's fallback, which moves the field east, was
-therefore not needed.
+therefore not needed. It was laid out afterwards through the global route as
+a trial, with a west strip of 30.0 um and an east strip of 14.566 um (``make
+tall-trial-east``): its placed setup at SS was better (+37.4 ps against
++26.7 ps), but the derotator split around the field's east column, and its
+global route left 35 gcell edges over capacity against 4, in the A-B channel
+and over the two middle columns of SRAMs, so the first floorplan stays. The
+run record (Release 1.4: the tall derivative, Trial: the field moved east)
+gives its figures and pictures.
 
 .. image:: tall-placement.png
 

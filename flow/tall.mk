@@ -192,6 +192,15 @@ place-timing-tall:
 		grep '^class\|^setup misses' $(TALL_REPORTS)/place_classes_$$corner.rpt; \
 	done
 
+# slack by path class after the tree at SS, with the layout's constraints and placement parasitics
+.PHONY: cts-timing-tall
+cts-timing-tall:
+	mkdir -p $(TALL_REPORTS)
+	REPORT_CORNER=SS REPORT_ODB=$(TALL_RESULTS)/4_cts.odb REPORT_SDC=constraints/flow.sdc \
+		$(LAYOUT_SHELL) flow/g1200/report_classes.tcl > $(TALL_REPORTS)/cts_classes_SS.rpt 2>&1 \
+		|| { tail -5 $(TALL_REPORTS)/cts_classes_SS.rpt; exit 1; }
+	grep '^class.* max \|^setup misses' $(TALL_REPORTS)/cts_classes_SS.rpt
+
 # pictures: the placed design by unit, the routed layout, and the global route's congestion
 .PHONY: picture-tall-placement picture-tall picture-tall-congestion
 picture-tall-placement: doc/tall-placement.png
@@ -307,6 +316,47 @@ tall-trial-flop-vt:
 	grep -h '^eco' $(TALL_TRIAL_FINAL)/eco.log $(TALL_TRIAL_FINAL)/eco_scan_en.log
 	grep -h '^clk\|^axi_clk\|^corner' $(TALL_TRIAL_REPORTS)/final_SS.rpt $(TALL_TRIAL_REPORTS)/final_FF.rpt
 	cat $(TALL_TRIAL_REPORTS)/hold_buffers.rpt $(TALL_TRIAL_REPORTS)/shift_trace.rpt
+
+# Trial floorplan: the plan's fallback, with the SRAM field 15.4 um further east, built in a flow variant of its own
+# through the global route and judged there: the floorplan and spare checks on its placed design, slack by class at
+# SS on the placed design and after the tree, the global route's overflow and congestion, and pictures by unit and of
+# congestion. Its
+# layout is no release.
+TALL_EAST_NAME = tall_east
+TALL_EAST_CONFIG = flow/tall/trial_east.mk
+TALL_EAST_RESULTS = $(FLOW_DIR)/results/asap7/shawville_cpe/$(TALL_EAST_NAME)
+TALL_EAST_REPORTS = $(FLOW_DIR)/reports/asap7/shawville_cpe/$(TALL_EAST_NAME)
+.PHONY: tall-grt tall-trial-east
+tall-grt: tall-cts
+	$(TALL_ORFS) grt
+
+tall-trial-east:
+	$(MAKE) --no-print-directory tall-place-checks place-timing-tall tall-grt cts-timing-tall \
+		TALL_NAME=$(TALL_EAST_NAME) TALL_CONFIG=$(TALL_EAST_CONFIG)
+	$(MAKE) --no-print-directory doc/tall-east-placement.png doc/tall-east-congestion.png
+	for report in $(TALL_EAST_REPORTS)/congestion.rpt $(TALL_EAST_REPORTS)/congestion_post_repair_timing.rpt; do \
+		echo "$$report: $$(grep -c '^violation type' $$report) gcell edges over capacity"; done
+
+doc/tall-east-placement.png: $(TALL_EAST_RESULTS)/3_place.def flow/placement_image.tcl $(PICTURE_DIR)/placement_image_gui.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(PROJECT_DIR)/$@ IMAGE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_SHELL) $(PICTURE_DIR)/placement_image_gui.tcl \
+		> $(PICTURE_DIR)/tall_east_placement_image.log 2>&1 || { tail -20 $(PICTURE_DIR)/tall_east_placement_image.log; exit 1; }
+	grep '^placement picture' $(PICTURE_DIR)/tall_east_placement_image.log
+
+$(PICTURE_DIR)/tall_east_congestion_grid.txt: $(TALL_EAST_RESULTS)/5_1_grt.odb flow/congestion_grid.tcl flow/route_layers.tcl
+	mkdir -p $(PICTURE_DIR)
+	GRID_ODB=$< GRID_FILE=$@.part PROJECT_DIR=$(PROJECT_DIR) $(LAYOUT_SHELL) flow/congestion_grid.tcl \
+		> $(PICTURE_DIR)/tall_east_congestion_grid.log 2>&1 || { tail -20 $(PICTURE_DIR)/tall_east_congestion_grid.log; exit 1; }
+	mv $@.part $@
+	grep '^congestion grid' $(PICTURE_DIR)/tall_east_congestion_grid.log
+doc/tall-east-congestion.png: $(PICTURE_DIR)/tall_east_congestion_grid.txt flow/congestion_image.py
+	$(PICTURE_PYTHON) flow/congestion_image.py $< $@ $(PICTURE_WIDTH)
+
+# where each unit was placed and how crowded the global route left each region, on the layout of record's floorplan
+# and on the trial's
+.PHONY: floorplan-regions-tall
+floorplan-regions-tall: $(PICTURE_DIR)/tall_congestion_grid.txt $(PICTURE_DIR)/tall_east_congestion_grid.txt
+	python3 scripts/floorplan_regions.py $(TALL_RESULTS)/3_place.def $(PICTURE_DIR)/tall_congestion_grid.txt
+	python3 scripts/floorplan_regions.py $(TALL_EAST_RESULTS)/3_place.def $(PICTURE_DIR)/tall_east_congestion_grid.txt
 
 # one sign-off draw of the DRC windows with another seed on the derivative's layout, and the windows that the
 # record run and the seeds read

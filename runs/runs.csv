@@ -36,3 +36,6 @@ tall-route5,release 1.4 derivative: the placement repair's hold buffers taken ou
 tall-record1,"release 1.4 derivative: ECO stage judging the functional mode to 14 ps and Vt stage at 30 ps at global route; full sign-off with record (fc692cd), since replaced",4,67733,10297.9,37.7,0.0,11.7,4,0,runs/tall.rst
 tall,release 1.4 derivative: ECO stage's second round on the paths from scan_en with the layout's constraints; full sign-off with record,4,67826,10304.7,37.7,0.0,11.7,4,0,runs/tall.rst
 tall-trial-flopvt,"release 1.4 derivative trial: placement repair free to change the scan flip-flops' Vt, flow variant tall_flopvt, no release; final, by the flow's timer",4,,,10.5,0.0,13.7,,,runs/tall.rst
+tall-trial-east1,"release 1.4 derivative trial: the plan's fallback floorplan with the field 15.4 um further east, flow variant tall_east, no release; stopped in the global route's Vt stage on a scan_en path",4,,,,,,,,runs/tall.rst
+tall-trial-east-place,"release 1.4 derivative trial: the plan's fallback floorplan, placed, by the flow's timer at SS",4,,,37.4,0.0,,,,runs/tall.rst
+tall-trial-east,"release 1.4 derivative trial: the plan's fallback floorplan through the global route with the Vt stage's scan_en guard off; not adopted for its overflow",4,66649,,30.0,0.0,,35,,runs/tall.rst

@@ -88,7 +88,10 @@ handoff-eco2`, `make compare-lef-tall` and `make equivalence-tall` passed as
 written here. The commits after `9fec5e5` change documents, the tools notes,
 the DRC window report, CI's step summary, the formal check on a broken result
 queue (which now takes a failure of any of the queue's three properties, see
-`doc/verification.rst`), the shift-path trace, the
+`doc/verification.rst`), the Vt stage's stop on `scan_en` paths, now a
+setting that the derivative turns off (its DEF and the grade's rebuilt from
+placement byte for byte after it), the fallback floorplan's trial and the
+region counts, the shift-path trace, the
 `scan_en` report, a trial in a flow variant of its own, a switch in the
 derivative's placement script that only the trial sets, and the scan capture,
 which `make checks-tall` now runs. A clean checkout of `1d9447d`, which holds
@@ -135,7 +138,11 @@ layout.
 
 What is closed for the derivative: the floorplan, judged at placement by the
 picture by unit, the placed timing by class and the global route's
-congestion map; the spare groups; the cause of release 1.3's surplus hold
+congestion map, and held against the plan's fallback with the field moved
+east, which a trial took through the global route after the sign-off (better
+placed setup, +37.4 ps against +26.7 ps at SS, but 35 gcell edges over
+capacity against 4, so it was not adopted; `runs/tall.rst`, Trial: the field
+moved east); the spare groups; the cause of release 1.3's surplus hold
 buffers and its fix in the stage that inserted them; the clock trees with the
 SRAM clock gates, every SRAM input free of hold buffers; sign-off from a
 clean checkout; every own check on its layout; the equivalence of its routed
@@ -172,6 +179,8 @@ for it too:
   5,896 in all, against 10,080, but +10.5 ps of setup at SS by the flow's
   timer against +24.3 ps; it was not signed off, and the layout of record is
   unchanged (`runs/tall.rst`, Shift paths).
+- Two floorplans were tried. The fallback was judged at the global route
+  only and not routed in detail, and no other field position was tried.
 - Releases 1.0 to 1.3 have no spare cells, so a metal-only fix is possible on
   the derivative alone.
 
@@ -655,8 +664,9 @@ design, bench, coverage and mutants on its copy (CI runs `make tall-ci`: lock,
 design, bench, then the placement with the constraint, floorplan and spare
 checks and `signoff run --early` on the placed DEF), `make tall-synth`, `make
 tall-place` and `make tall` build its synthesis, placement and layout, `make
-place-timing-tall`, `make final-timing-tall` and `make scan-en-timing-tall`
-report its slack by path class and port group, placed and final, with the SRAM
+place-timing-tall`, `make cts-timing-tall`, `make final-timing-tall` and `make
+scan-en-timing-tall` report its slack by path class and port group, placed,
+after the tree and final, with the SRAM
 clock leads and the `scan_en` paths on `clk`, `make hold-trace-tall` traces
 the through-bus inputs' hold through the estimates of the stages of releases
 1.3 and 1.4, `make hold-buffers-tall` counts hold buffers by class and the SRAM
@@ -665,8 +675,12 @@ and extent, `make checks-tall` runs the own checks on it, `make
 tall-check-faults` shows the checks that the derivative added failing on bad
 inputs, `make integration-figures-tall` measures its integration figures
 against release 1.2's, `make power-breakdown-tall` breaks its sign-off power
-down, and `make drc-windows-tall` lists the DRC windows that its sign-off
-draws read (each draw made by `make tall-drc-seedN`).
+down, `make drc-windows-tall` lists the DRC windows that its sign-off
+draws read (each draw made by `make tall-drc-seedN`), `make tall-trial-east`
+builds the fallback floorplan's trial through the global route with its
+pictures `doc/tall-east-placement.png` and `doc/tall-east-congestion.png`, and
+`make floorplan-regions-tall` counts each unit's flip-flops and the global
+route's congestion by region on both floorplans.
 `make picture picture-placement picture-congestion picture-eco1 picture-eco2 picture-g1200 picture-tall picture-tall-placement picture-tall-congestion picture-tall-spares` draw the pictures in
 `doc/`, `make integration-figures` measures the integration notes' figures,
 and `make prove` and `make prove-fault` run the formal job.
