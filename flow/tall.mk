@@ -320,8 +320,7 @@ tall-trial-flop-vt:
 # Trial floorplan: the plan's fallback, with the SRAM field 15.4 um further east, built in a flow variant of its own
 # through the global route and judged there: the floorplan and spare checks on its placed design, slack by class at
 # SS on the placed design and after the tree, the global route's overflow and congestion, and pictures by unit and of
-# congestion. Its
-# layout is no release.
+# congestion. Its layout is no release.
 TALL_EAST_NAME = tall_east
 TALL_EAST_CONFIG = flow/tall/trial_east.mk
 TALL_EAST_RESULTS = $(FLOW_DIR)/results/asap7/shawville_cpe/$(TALL_EAST_NAME)
