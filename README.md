@@ -41,7 +41,7 @@ same function, ports, registers and modes:
 |---|---|---|---|---|
 | release 1.2 | 941 and 1,882 ps | 245.376 x 245.430 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-eco2`, clean checkout of `41028af`, again of `ef9c043` and `9fec5e5` |
 | 1.2 GHz grade | 833 and 1,666 ps | the same | SIGNOFF PASS under the release bars, 30 passed | `make signoff-g1200`, clean checkout of `a7fa77d`, again of `9fec5e5` |
-| tall derivative | 941 and 1,882 ps | 219.726 x 274.050 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-tall`, clean checkout of `9fec5e5`, again of `1d9447d` |
+| tall derivative | 941 and 1,882 ps | 219.726 x 274.050 um | SIGNOFF PASS under the release bars, 30 passed | `make signoff-tall`, clean checkout of `9fec5e5`, again of `1d9447d` and `6050a54` |
 
 ### The tall derivative
 
@@ -99,7 +99,12 @@ all of these but the later changes to the DRC window and `scan_en` reports,
 gave SIGNOFF PASS again with `make signoff-tall
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6` (30 passed, 4 not applicable, the
 record check 18 of 18), the derivative's DEF byte for byte as recorded and
-all ten own checks passing, in 52 minutes.
+all ten own checks passing, in 52 minutes. A clean checkout of `6050a54`,
+which holds all of them, did the same (SIGNOFF PASS, 30 passed, 4 not
+applicable, record 18 of 18, the DEF byte for byte, ten own checks passing,
+58 minutes); in the same checkout `make released-layout-g1200` then rebuilt
+the grade's DEF with its signed-off SHA-256 (`9910f024de2d...`) and `make
+tall-trial-east` gave the trial's figures and pictures as recorded.
 
 | target | specification | derivative | release 1.2 | source |
 |---|---|---|---|---|
