@@ -93,8 +93,10 @@ stands as an open weakness.
   ``always_empty`` be reported at a later step: 3 of 30 jobs run side by side
   on 15 cores reported it at steps 45, 46 and 51, and CI once at step 43.
   Since any of the three failing refutes the copy, the check takes any of
-  them and prints which. With the edit made neutral (the same expression in
-  extra brackets) and a limit of 120 s, the check fails, undecided. The
+  them and prints which: 40 such jobs run side by side passed, 5 of them on
+  ``always_empty`` at steps 38 to 44. With the edit made neutral (the same
+  expression in extra brackets) and a limit of 120 s, the check fails,
+  undecided. The
   queue was kept because the phase unit's own reasoning allows two waiting
   results.
 * Extra loads of the phase unit's resolve registers always happen before they
