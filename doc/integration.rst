@@ -885,18 +885,22 @@ assert and release the resets in any order.
      - outputs after the reset
    * - ``rst_n``
      - 2 ``clk`` cycles (1,882 ps)
-     - ``eq_ready`` low, ``dr_valid`` and the tags ``dr_symbol``,
-       ``dr_slot_start``, ``dr_last``, ``dr_ptrs`` and ``dr_subcarrier`` 0,
-       ``dr_data`` undefined. The AXI outputs are not affected.
+     - ``eq_ready`` low from the edge that samples ``rst_n`` low.
+       ``dr_valid`` and the tags ``dr_symbol``, ``dr_slot_start``,
+       ``dr_last``, ``dr_ptrs`` and ``dr_subcarrier`` 0 from the next edge, so
+       an element shown in the cycle between can still be taken. ``dr_data``
+       undefined. The AXI outputs are not affected.
      - ``eq_ready`` may rise in the first cycle. ``dr_valid`` stays low until
        the first element leaves, and input is dropped until an element with
        ``eq_slot_start``.
    * - ``axi_rst_n``
      - 2 ``axi_clk`` cycles (3,764 ps)
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
-       ``s_axi_arready`` and ``s_axi_rvalid`` low, ``s_axi_bresp`` and
-       ``s_axi_rresp`` OKAY, ``s_axi_rdata`` holds its last value. The core
-       outputs are not affected.
+       ``s_axi_arready`` and ``s_axi_rvalid`` low from the edge that samples
+       ``axi_rst_n`` low, ``s_axi_bresp`` and ``s_axi_rresp`` OKAY from the
+       next ``axi_clk`` edge. ``s_axi_rdata`` holds its last value, except
+       that a read accepted in the cycle in which the pin is sampled low loads
+       it once. The core outputs are not affected.
      - The readies may rise in the first ``axi_clk`` cycle. The staged and
        committed registers hold their reset values.
 

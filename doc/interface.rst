@@ -181,14 +181,24 @@ The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:
 Streams
 -------
 
-Both streams transfer in a cycle where valid and ready are high. ``dr_valid``
-and the output tags stay stable while ``dr_ready`` is low. ``eq_ready`` does not
-depend on ``eq_valid`` in the same cycle. It is low while the registered core
-reset is asserted and while a new burst waits for a free buffer slot or for the
-buffer's write queue (two words, which can only be full after a burst of odd
-length). It is high in the first cycle after the registered core reset is
-released. Release 1.0 behaves the same, although its edition of this document
-stated that ``eq_ready`` was still low in that cycle.
+Both streams transfer in a cycle where valid and ready are high. ``eq_valid``
+may fall before its element is accepted. ``dr_valid``, ``dr_data`` and the
+output tags stay stable while ``dr_ready`` is low.
+
+``eq_ready`` does not depend on ``eq_valid`` in the same cycle. It is low while
+the registered core reset is asserted and while a new burst waits for a free
+buffer slot or for the buffer's write queue (two words, which can only be full
+after a burst of odd length). It is high in the first cycle after the
+registered core reset is released. Release 1.0 behaves the same, although its
+edition of this document stated that ``eq_ready`` was still low in that cycle.
+
+When a new burst waits, ``eq_ready`` falls after at most three elements,
+counted from the first element of the waiting burst, have been accepted. Every
+later element waits behind that burst, also one that is then discarded (after
+a lost slot start or after the 792nd element of a burst). A buffer slot is free
+again once the last element of its burst has passed from the buffer to the
+derotator. The derotator holds at most six elements that have not been taken
+at ``dr_ready``.
 
 AXI4-Lite slave
 ---------------
@@ -201,7 +211,8 @@ flight.
   and data may come in either order. The write is performed at the edge at
   which ``s_axi_bvalid`` rises, one cycle after both are held. The address and
   data are released by the B handshake.
-* ``s_axi_arready`` is high when no read response is pending. The register is
+* ``s_axi_arready`` is high when no read address is held and no read response
+  is pending. The register is
   sampled at the edge at which ``s_axi_rvalid`` rises, one cycle after the AR
   handshake.
 * Addresses are byte addresses with bits 1 and 0 ignored. ``s_axi_wstrb``
@@ -248,7 +259,8 @@ COMMIT. The committed set can be read at the staged address plus 0x100.
    * - 0x010
      - ESTIMATES
      - RO
-     - 15:0 PTRS estimates formed (a zero sum counts), wrapping
+     - 15:0 PTRS symbols whose estimates were formed, one count for both
+       ports (a zero sum counts), wrapping
    * - 0x014
      - LAST_PHASE
      - RO
@@ -297,6 +309,57 @@ clears it. An AXI reset alone leaves it unchanged. The AXI slave reads it as
 synchronous data, like the other counters. In release 1.0 the address 0x018
 was in no row of the table and answered SLVERR.
 
+Status latency
+--------------
+
+A core event reaches its register at the ``clk`` edge given below, counted
+from the edge at which the element that causes it is accepted, so every read
+sampled after that edge sees it. The figures hold for an element that passes
+the extractor's input register in the cycle after it is accepted. An element
+that waits in the input register or the skid register, as the elements behind
+a burst that waits for a buffer slot do, adds the cycles that it waits. A
+write-one-to-clear or CLEAR_COUNTERS acts in the core at the first ``clk`` edge
+after the edge at which it is performed, so every read sampled after that edge
+sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - counted from
+     - edge
+   * - LENGTH, RELEASE, LOST_SLOT, CONFIG, SYMBOLS
+     - the element that causes the event. A burst that waits for a buffer
+       slot is counted in SYMBOLS from its first element, before it has its
+       slot.
+     - 2
+   * - SAT0, SAT1
+     - the PTRS element at which a sum of the port clamps
+     - 6
+   * - ZERO0
+     - the symbol's last PTRS element, ``k`` = ``N`` - 1
+     - 15
+   * - ZERO1
+     - the symbol's last PTRS element
+     - 16
+   * - ESTIMATES, LAST_PHASE
+     - the symbol's last PTRS element
+     - 17 + 2 ``w``, where ``w`` (0 to 3) is the number of INTERP symbols
+       that wait for this PTRS symbol
+   * - INPUT_STALLS
+     - the edge that begins the stall cycle
+     - 1
+   * - STATUS after a write-one-to-clear, SYMBOLS, ESTIMATES and
+       INPUT_STALLS after CLEAR_COUNTERS
+     - the edge at which the write is performed
+     - 1
+
+The figure for ESTIMATES and LAST_PHASE holds when the PTRS symbol's event has
+reached the head of the phase unit's event queue by the time its sums leave
+the vectoring, so that its result is not queued. No run of the testbench
+writes the phase unit's result queue, but no proof yet shows that none can
+(Shawville-CPE verification, Coverage and mutants).
+
 Where requests meet
 -------------------
 
@@ -337,9 +400,10 @@ Where requests meet
        read no faster than it is written
    * - a new burst while all five buffer slots are taken
      - ``eq_ready`` falls and the burst waits
-   * - STATUS write-one-to-clear or CLEAR_COUNTERS while ``rst_n`` is
-       asserted
-     - no effect beyond the core reset, which clears the core status anyway
+   * - STATUS write-one-to-clear or CLEAR_COUNTERS performed while ``rst_n``
+       is asserted, before the edge that samples it high
+     - no effect beyond the core reset, which clears the core status anyway.
+       One performed at that edge acts in the first cycle after the release.
    * - COMMIT while ``rst_n`` is asserted
      - performed, since the committed set is on the AXI side. The core uses it
        from its next slot start.

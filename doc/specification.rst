@@ -274,7 +274,7 @@ The table ``A[i] = round(atan(2^-i) x 65,536 / 2 pi)`` is 8192, 4836, 2555, 1297
 
 A sum of zero on both components is a zero sum. It gives no new information, so
 the port's estimate equals its held estimate, and the sticky zero-sum flag of
-the port is set. It still counts as an estimate in ESTIMATES and LAST_PHASE.
+the port is set. The symbol still counts in ESTIMATES and sets LAST_PHASE.
 
 The table's entries add up to an even number, so every phase from the
 vectoring CORDIC is even. The effective resolution is therefore 2 in 65,536 of
@@ -511,8 +511,9 @@ AXI transfer accepted in that cycle is lost. While the registered reset is
 asserted ``eq_ready`` and every AXI ready are low, and they may rise in the
 first cycle after it is released. A request from the AXI side whose write
 response has been given is performed even if ``axi_rst_n`` follows at once. A
-core reset alone leaves the AXI registers unchanged, and an AXI reset alone
-leaves the core status unchanged.
+write that is performed at the edge that samples ``axi_rst_n`` low gets no
+response and may or may not act. A core reset alone leaves the AXI registers
+unchanged, and an AXI reset alone leaves the core status unchanged.
 
 Modes
 -----

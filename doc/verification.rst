@@ -124,8 +124,8 @@ Limits of the bench
 * The latency bound is measured with the output drained. At full input rate
   the output runs about one symbol behind after the first wait, so the bench
   takes samples only in the drained slots.
-* A read follows a write by at least 16 cycles, since the interface gives no
-  latency for a clear to reach the core, and 96 quiet cycles count as idle.
+* A read follows a write by at least 16 cycles, well past the one cycle that a
+  clear takes to reach the core, and 96 quiet cycles count as idle.
 
 Release 1.1
 -----------
@@ -174,11 +174,11 @@ All 22 are caught. The one without the reset term in the gate's enable first
 survived, and a core reset with ``eq_valid`` low was added to the
 ``core_reset`` run for it.
 
-That a clear wins over a stall in the same cycle cannot be seen exactly at
-the ports, since the interface gives no latency for the clear. A design that
-applies the clear one cycle earlier and counts that cycle's stall also passes
-the sweep. With the released RTL ``eq_ready`` is high in the first cycle after
-a core reset, so that cycle is never seen as a stall.
+That a clear wins over a stall in the same cycle is not seen exactly at the
+ports, since the bench does not time its reads to the clear's latency. A
+design that applies the clear one cycle earlier and counts that cycle's stall
+also passes the sweep. With the released RTL ``eq_ready`` is high in the first
+cycle after a core reset, so that cycle is never seen as a stall.
 
 Release 1.2
 -----------

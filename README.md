@@ -492,8 +492,8 @@ hold for it too:
   by seeds 16, 18 and 19 on the release 1.2 layout, which holds the change
   unchanged (`runs/eco2.rst`).
 - That a clear wins over a stall in the same cycle is checked only as far as
-  the ports show it, since the interface gives the clear no latency
-  (`doc/verification.rst`).
+  the ports show it, since the bench does not time its reads to the clear's
+  latency (`doc/verification.rst`).
 
 `make signoff-eco1` rebuilds release 1.0's layout, checks that its DEF still
 has the SHA-256 of the signed-off one, runs the ECO stage, the sign-off of
